@@ -253,6 +253,7 @@ Port                Direction  Width  Meaning
 ``rsp_tag``         out        6      Request's tag
 ``rsp_key``         out        104    Request's key, for the miss path
 ``done_valid``      out        1      An insert has finished, one cycle, without back-pressure
+``done_lost``       out        1      With ``done_valid``, the insert ended by dropping an entry for a full stash
 ``done_tag``        out        3      Its tag
 ``ctl_flush``       in         1      One-cycle pulse that starts a sweep
 ``ctl_busy``        out        1      A lookup, insert or sweep is in the slice
