@@ -1,0 +1,81 @@
+{
+  "top": "flc_slice",
+  "files": [
+    "rtl/flc_sram.sv",
+    "rtl/flc_clock_gate.sv",
+    "rtl/flc_way_hash.sv",
+    "rtl/flc_way_compare.sv",
+    "rtl/flc_way_select.sv",
+    "rtl/flc_memory.sv",
+    "rtl/flc_stash.sv",
+    "rtl/flc_lookup.sv",
+    "rtl/flc_request_port.sv",
+    "rtl/flc_response_queue.sv",
+    "rtl/flc_insert_port.sv",
+    "rtl/flc_victim_select.sv",
+    "rtl/flc_insert_engine.sv",
+    "rtl/flc_sweep.sv",
+    "rtl/flc_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "flc_tb",
+    "files": [
+      "rtl/flc_counters.sv",
+      "rtl/flc_flush_control.sv",
+      "rtl/flc_ingress.sv",
+      "rtl/flc_miss_bus.sv",
+      "rtl/flc_miss_queue.sv",
+      "rtl/flc_pmt.sv",
+      "rtl/flc_reset_sync.sv",
+      "rtl/flc_ring_node.sv",
+      "rtl/flc_rob.sv",
+      "rtl/flc_slice_port.sv",
+      "rtl/flc_sync.sv",
+      "rtl/flc_top.sv",
+      "tb/flc_tb_pkg.sv",
+      "tb/flc_tb_engine.sv",
+      "tb/flc_tb_ring.sv",
+      "tb/flc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_slice_0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/flc_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flc_slice/config.mk",
+    "sdc": [
+      "constraints/flc_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,93 @@
+{
+  "top": "flc_top",
+  "files": [
+    "rtl/flc_sram.sv",
+    "rtl/flc_clock_gate.sv",
+    "rtl/flc_way_hash.sv",
+    "rtl/flc_way_compare.sv",
+    "rtl/flc_way_select.sv",
+    "rtl/flc_memory.sv",
+    "rtl/flc_stash.sv",
+    "rtl/flc_lookup.sv",
+    "rtl/flc_request_port.sv",
+    "rtl/flc_response_queue.sv",
+    "rtl/flc_insert_port.sv",
+    "rtl/flc_victim_select.sv",
+    "rtl/flc_insert_engine.sv",
+    "rtl/flc_sweep.sv",
+    "rtl/flc_slice.sv",
+    "rtl/flc_counters.sv",
+    "rtl/flc_flush_control.sv",
+    "rtl/flc_ingress.sv",
+    "rtl/flc_miss_bus.sv",
+    "rtl/flc_miss_queue.sv",
+    "rtl/flc_pmt.sv",
+    "rtl/flc_reset_sync.sv",
+    "rtl/flc_ring_node.sv",
+    "rtl/flc_rob.sv",
+    "rtl/flc_slice_port.sv",
+    "rtl/flc_sync.sv",
+    "rtl/flc_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "flc_tb",
+    "files": [
+      "tb/flc_tb_pkg.sv",
+      "tb/flc_tb_engine.sv",
+      "tb/flc_tb_ring.sv",
+      "tb/flc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/flc_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "flc_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flc_top/config.mk",
+    "sdc": [
+      "constraints/flc_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookups_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
