@@ -224,7 +224,7 @@ Both                     Both of the above
 
 Each reset must be held for at least 4 ``ring_clk`` periods plus 8 ``clk`` periods, which is 93 ``clk`` cycles and 5 ``ring_clk`` cycles at the functional periods and 12 cycles of each clock in ``shift``.
 That covers the reset synchronizer, the clock gate latch, the slice port register, the reset pipeline into the slices and the handshakes between the clocks.
-In the first cycle after ``rst_n`` is released no port accepts a transfer, ``eng_rsp_ready`` rises within 4 ``clk`` cycles of release, and ``key_ready`` rises when the sweep ends, at most 300 cycles after release.
+In the first cycle after ``rst_n`` is released no port accepts a transfer, ``eng_rsp_ready`` rises within 5 ``clk`` cycles of release (two synchronizer stages, the reset stage of the units and the ready register), and ``key_ready`` rises when the sweep ends, at most 300 cycles after release.
 The ring node accepts flits from the third ``ring_clk`` cycle after ``ring_rst_n`` is released.
 The engine is not reset with the core. It offers every answer within 24 cycles of its request, whether or not ``eng_rsp_ready`` is high, and holds it until it is taken. A reset lasts at least 93 cycles, so every answer to a request made before the reset is offered by its release. All of them (at most 8) are taken in the first 12 cycles after release, during the sweep, and dropped as answers on free tags.
 

@@ -331,7 +331,7 @@ The rule adds the two clocks' parts instead of taking the longer, so that it hol
 At the ``func`` periods it comes to 87.5 ns, which is 93 ``clk`` and 5 ``ring_clk`` cycles, and in ``shift`` to 12 cycles of each clock.
 
 After ``rst_n`` is released the top leaves reset two edges later and the slices three edges after the top.
-``eng_rsp_ready`` rises within 4 cycles of the release and stays high through the sweep, and answers that arrive then land on free tags and are dropped.
+``eng_rsp_ready`` rises within 5 cycles of the release and stays high through the sweep, and answers that arrive then land on free tags and are dropped.
 Every slice sweeps (256 cycles), and ``key_ready`` rises when the top has seen every ``ctl_busy`` fall, which is at most 300 cycles after the release.
 After ``ring_rst_n`` is released the node takes flits from the third ``ring_clk`` cycle.
 
