@@ -1,0 +1,66 @@
+# synthesis, layout, simulation and equivalence commands of the project
+
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= /usr/local/bin/laypnr
+SIM_EXE ?= poppy
+EQUIV_EXE ?= eqcheck
+
+ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE)
+
+# synthesis libraries, slow corner
+ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_VT = L R SL
+SYNTH_CELL_LIBS = $(foreach vt,$(SYNTH_VT), \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
+
+# the platform's exclusions, plus every flop without a rising-edge scan twin
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+SYNTH_SLVT_MAX_PCT = 28
+
+# $(1) top, $(2) sources, $(3) constraints, $(4) output folder, $(5) macro libraries, $(6) black boxes
+define synthesize
+mkdir -p $(4)
+SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_RTL_DIR=rtl SYNTH_SDC='$(3)' \
+	SYNTH_LIBS='$(SYNTH_CELL_LIBS) $(5)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	SYNTH_BLACKBOX='$(6)' SYNTH_THREADS=$(THREADS) SYNTH_SLVT_MAX_PCT=$(SYNTH_SLVT_MAX_PCT) \
+	SYNTH_NETLIST=$(4)/$(1).v SYNTH_STAGES=$(4)/stages SYNTH_REPORTS=$(4)/reports \
+	$(SYNTH_EXE) tools/synth.tcl > $(4)/synth.log 2>&1 || { tail -30 $(4)/synth.log; exit 1; }
+grep -E 'FLOW-040|SLVT' $(4)/synth.log || true
+endef
+
+# $(1) top, $(2) sources, $(3) netlist, $(4) work folder, $(5) macro libraries, $(6) inputs held, $(7) outputs left out,
+# $(8) synthesis stages
+# eqcheck refuses inputs in its working folder and paths through links, so it runs in the real folder with inputs below it
+define prove_equal
+rm -rf $(4) && mkdir -p $(4)/in
+cp $(3) $(4)/in/netlist.v
+python3 scripts/drop_ports.py $(4)/in/netlist.v $(7)
+cp -r $(8) $(4)/in/stages
+$(SYNTH_EXE) ref --top $(1) $(addprefix --lib ,$(SYNTH_CELL_LIBS) $(5)) \
+	-y rtl $(addprefix --remove-port ,$(7)) --findings $(4)/in/findings.txt -o $(4)/in/reference.v $(2) \
+	> $(4)/ref.log 2>&1 || { tail -20 $(4)/ref.log; exit 1; }
+printf '%s\n' \
+	"input_paths: [in/reference.v, in/netlist.v]" \
+	"verilog_design1_top: $(1)" \
+	"verilog_design2_top: $(1)" \
+	"liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SYNTH_CELL_LIBS) $(5)))]" \
+	"mode: replace" \
+	"golden_x: free" \
+	"coarse_cells: true" \
+	"clock: [clk]" \
+	"constants: {$(6)}" \
+	"hints: [in/stages]" \
+	"budget_wall_s: 1500" \
+	"threads: $(THREADS)" \
+	"report_json: report.json" \
+	"log_file: eqcheck.log" > $(4)/job.yaml
+cd $$(realpath $(4)) && $(EQUIV_EXE) --config job.yaml
+endef
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
