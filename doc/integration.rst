@@ -72,15 +72,15 @@ It must be tied to a constant, distinct from every other node on the same ring.
 In functional use ``scan_en`` is tied or driven to 0, and ``scan_in`` may be tied to 0.
 No other input may be left open.
 
-The block has 64 scan chains, shifted at 100 MHz with ``scan_en`` high.
+The block has 72 scan chains, shifted at 100 MHz with ``scan_en`` high.
 Every clock gate in the block is open while ``scan_en`` is high.
 
 =============  ==================  =========================================
 Chains         Clock               Contents
 =============  ==================  =========================================
-0 to 47        ``clk``             Slice ``s`` on chains 6s to 6s+5
-48 to 61       ``clk``             The top's own logic
-62 and 63      ``ring_clk``        The ring node
+0 to 55        ``clk``             Slice ``s`` on chains 7s to 7s+6
+56 to 69       ``clk``             The top's own logic
+70 and 71      ``ring_clk``        The ring node
 =============  ==================  =========================================
 
 Each chain holds at most about 600 flops.

@@ -117,12 +117,12 @@ Port                Direction  Width  Meaning
 ``clk``             in         1      Core clock
 ``rst_n``           in         1      Core reset, active low
 ``scan_en``         in         1      Scan shift enable, 0 in functional mode
-``scan_in``         in         64     Scan chain inputs
-``scan_out``        out        64     Scan chain outputs
+``scan_in``         in         72     Scan chain inputs
+``scan_out``        out        72     Scan chain outputs
 ==================  =========  =====  ==========================================================
 
-Chains 0 to 47 belong to the slices, six each, slice ``s`` owning chains ``6s`` to ``6s+5``.
-Chains 48 to 61 are the top's own ``clk`` chains and chains 62 and 63 its ``ring_clk`` chains.
+Chains 0 to 55 belong to the slices, seven each, slice ``s`` owning chains ``7s`` to ``7s+6``.
+Chains 56 to 69 are the top's own ``clk`` chains and chains 70 and 71 its ``ring_clk`` chains.
 In functional mode ``scan_out`` has no meaning and ``scan_in`` is ignored.
 
 Registers
@@ -261,8 +261,8 @@ Port                Direction  Width  Meaning
 ``clk``             in         1      Clock, gated at the top
 ``rst_n``           in         1      Synchronous reset, active low, from the top's reset pipeline
 ``scan_en``         in         1      Scan shift enable
-``scan_in``         in         6      Scan chain inputs
-``scan_out``        out        6      Scan chain outputs
+``scan_in``         in         7      Scan chain inputs
+``scan_out``        out        7      Scan chain outputs
 ==================  =========  =====  ==========================================================
 
 ``req_ready`` and ``ins_ready`` come from registers, and a transfer is valid and ready high at the same edge, as on every other link.

@@ -437,13 +437,14 @@ The kit's scan flop has only an inverted output, so a chain may invert, and the 
 =============  ================  ==================================  ==================
 Level          Chains            Domain                              Ports
 =============  ================  ==================================  ==================
-Slice          6                 ``clk``                             ``scan_in[5:0]``, ``scan_out[5:0]``
-Top, slices    0 to 47           ``clk``, slice ``s`` on 6s to 6s+5  ``scan_in``, ``scan_out``
-Top, own       48 to 61          ``clk``
-Top, own       62 and 63         ``ring_clk``
+Slice          7                 ``clk``                             ``scan_in[6:0]``, ``scan_out[6:0]``
+Top, slices    0 to 55           ``clk``, slice ``s`` on 7s to 7s+6  ``scan_in``, ``scan_out``
+Top, own       56 to 69          ``clk``
+Top, own       70 and 71         ``ring_clk``
 =============  ================  ==================================  ==================
 
-This allows up to 3,600 flops in a slice, 8,400 in the top's ``clk`` domain and 1,200 in its ``ring_clk`` domain.
+This allows up to 4,200 flops in a slice, 8,400 in the top's ``clk`` domain and 1,200 in its ``ring_clk`` domain.
+The first synthesis gives 4,138 flops a slice (591 a chain) and about 8,500 in the top, of which nearly all are in the ``clk`` domain (about 600 a chain).
 
 Epoch change
 ------------

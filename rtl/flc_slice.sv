@@ -26,9 +26,9 @@ module flc_slice (
   input  logic         rst_n,
   input  logic         scan_en,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [5:0]   scan_in,
+  input  logic [6:0]   scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [5:0]   scan_out
+  output logic [6:0]   scan_out
 );
 
   localparam int WAYS = 4;
@@ -283,6 +283,6 @@ module flc_slice (
   end
 
   // scan chains are stitched after synthesis
-  assign scan_out = 6'd0;
+  assign scan_out = 7'd0;
 
 endmodule

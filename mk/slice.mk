@@ -1,0 +1,118 @@
+SLICE_BUILD = $(BUILD)/flc_slice
+SLICE_FLOW = flow/flc_slice
+SLICE_TOP_RTL ?= rtl/flc_slice.sv
+SLICE_RTL = $(SLICE_TOP_RTL) $(filter-out $(SLICE_TOP_RTL),$(wildcard rtl/*.sv))
+SLICE_SDC = constraints/flc_slice_func.sdc
+SLICE_SDC_SHIFT = constraints/flc_slice_shift.sdc
+SLICE_MACRO_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+SLICE_SYNTH = $(SLICE_BUILD)/synth
+SLICE_NETLIST = $(SLICE_SYNTH)/flc_slice.v
+SLICE_SUMMARY = $(SLICE_SYNTH)/reports/summary.txt
+
+SLICE_WORK = $(abspath $(SLICE_BUILD))/orfs
+SLICE_RESULTS = $(SLICE_WORK)/results/asap7/flc_slice/base
+SLICE_REPORTS = $(SLICE_BUILD)/reports
+SLICE_PLACED_DEF = $(SLICE_BUILD)/flc_slice_placed.def
+SLICE_PLACED_NETLIST = $(SLICE_BUILD)/flc_slice_placed.v
+SLICE_GP_NETLIST = $(SLICE_BUILD)/flc_slice_global_place.v
+SLICE_VIEWS = $(SLICE_BUILD)/views
+SLICE_PICTURE = doc/images/flc_slice_placed.png
+SLICE_SLOW_LIBS = $(SYNTH_CELL_LIBS) $(SLICE_MACRO_LIB)
+SLICE_FAST_LIBS = $(subst _SS_,_FF_,$(SYNTH_CELL_LIBS)) $(SLICE_MACRO_LIB)
+
+SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(SLICE_FLOW)/config.mk) WORK_HOME=$(SLICE_WORK) \
+	FLC_SLICE_NETLIST=$(abspath $(SLICE_NETLIST)) FLC_SLICE_SUMMARY=$(abspath $(SLICE_SUMMARY)) \
+	NUM_CORES=$(THREADS) $(ORFS_TOOLS) \
+	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
+# the synthesized netlist is copied by the flow's first step, which would otherwise run again on every call
+SLICE_ORFS_KEEP = -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
+
+# content stamps: a stage runs again only when the text of one of its inputs changes
+SLICE_FLOORPLAN_INPUTS = $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/macro_place.tcl \
+	$(SLICE_FLOW)/pdn.tcl $(SLICE_FLOW)/pin_access.tcl flow/common/scan_swap.tcl scripts/slice_outline.py
+SLICE_PLACE_INPUTS = flow/common/scan_stitch.tcl
+
+$(SLICE_BUILD)/stamps/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(SLICE_$(shell echo $* | tr a-z A-Z)_INPUTS) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(SLICE_BUILD)/stamps/floorplan.sha: $(SLICE_NETLIST)
+
+.PHONY: slice-synth slice-floorplan slice-place slice-views slice-eqcheck slice-early slice-check slice-picture FORCE
+FORCE:
+
+# synthesis
+slice-synth: $(SLICE_NETLIST)
+
+$(SLICE_NETLIST): $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
+	$(call synthesize,flc_slice,$(SLICE_TOP_RTL),$(SLICE_SDC),$(SLICE_SYNTH),$(SLICE_MACRO_LIB))
+
+# floorplan, scan flops, taps, grid and pin access
+slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
+
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_BUILD)/stamps/floorplan.sha
+	rm -rf $(SLICE_WORK)
+	$(SLICE_ORFS) floorplan
+
+# global placement with the chains stitched, pins, detailed placement
+slice-place: $(SLICE_PLACED_DEF) $(SLICE_REPORTS)/place_timing.txt
+
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_BUILD)/stamps/place.sha
+	$(SLICE_ORFS) $(SLICE_ORFS_KEEP) clean_place
+	$(SLICE_ORFS) $(SLICE_ORFS_KEEP) place
+
+$(SLICE_PLACED_DEF) $(SLICE_PLACED_NETLIST) &: $(SLICE_RESULTS)/3_place.odb $(SLICE_FLOW)/export.tcl
+	SLICE_ODB=$(SLICE_RESULTS)/3_place.odb SLICE_DEF=$(SLICE_PLACED_DEF) SLICE_NETLIST_OUT=$(SLICE_PLACED_NETLIST) \
+		$(PNR_EXE) -threads $(THREADS) -exit $(SLICE_FLOW)/export.tcl
+
+# netlist of the first global placement with the chains stitched, for equivalence
+$(SLICE_GP_NETLIST): $(SLICE_RESULTS)/3_place.odb $(SLICE_FLOW)/export.tcl
+	SLICE_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb SLICE_NETLIST_OUT=$@ \
+		$(PNR_EXE) -threads $(THREADS) -exit $(SLICE_FLOW)/export.tcl
+
+$(SLICE_REPORTS)/place_timing.txt: $(SLICE_RESULTS)/3_place.odb $(SLICE_FLOW)/report_place.tcl $(SLICE_SDC)
+	@mkdir -p $(@D)
+	SLICE_LIBS='$(SLICE_SLOW_LIBS)' SLICE_RESULTS=$(SLICE_RESULTS) SLICE_SDC=$(SLICE_SDC) \
+		$(PNR_EXE) -threads $(THREADS) -exit $(SLICE_FLOW)/report_place.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep -v '^generated-by' $@.log > $@ && rm $@.log
+	grep -E '^(wns|tns)' $@
+
+# picture of the placed slice
+slice-picture: $(SLICE_PICTURE)
+
+$(SLICE_PICTURE): $(SLICE_PLACED_DEF) $(SLICE_FLOW)/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen SLICE_DEF=$(SLICE_PLACED_DEF) SLICE_PICTURE=$@ \
+		openroad -no_splash -threads $(THREADS) -exit $(SLICE_FLOW)/picture.tcl
+
+# abstract and timing views for the top, one session a corner
+slice-views: $(SLICE_VIEWS)/flc_slice.lef $(SLICE_VIEWS)/flc_slice_slow.lib $(SLICE_VIEWS)/flc_slice_fast.lib
+
+$(SLICE_VIEWS)/flc_slice.lef $(SLICE_VIEWS)/flc_slice_slow.lib $(SLICE_VIEWS)/flc_slice_fast.lib &: \
+		$(SLICE_RESULTS)/3_place.odb $(SLICE_FLOW)/views.tcl $(SLICE_SDC)
+	@mkdir -p $(SLICE_VIEWS)
+	for view in slow:'$(SLICE_SLOW_LIBS)' fast:'$(SLICE_FAST_LIBS)'; do \
+		corner=$${view%%:*}; libs=$${view#*:}; \
+		FLC_VIEWS=1 SLICE_CORNER=$$corner SLICE_LIBS="$$libs" SLICE_RESULTS=$(SLICE_RESULTS) SLICE_SDC=$(SLICE_SDC) \
+			SLICE_VIEWS=$(SLICE_VIEWS) $(PNR_EXE) -threads $(THREADS) -exit $(SLICE_FLOW)/views.tcl \
+			> $(SLICE_VIEWS)/$$corner.log 2>&1 || { tail -20 $(SLICE_VIEWS)/$$corner.log; exit 1; }; \
+	done
+
+# equivalence of the netlist at global placement, scan held off
+slice-eqcheck: $(SLICE_GP_NETLIST)
+	$(call prove_equal,flc_slice,$(SLICE_TOP_RTL),$(SLICE_GP_NETLIST),$(SLICE_BUILD)/eqcheck,$(SLICE_MACRO_LIB),scan_en: 0,scan_out,$(SLICE_SYNTH)/stages)
+
+# sign-off's early checks on the placed DEF
+SLICE_SIGNOFF = $(firstword $(wildcard signoff/flc_slice.toml) $(SLICE_BUILD)/flc_slice.toml)
+slice-early: $(SLICE_PLACED_DEF)
+	signoff run $(SLICE_SIGNOFF) --early $(SLICE_PLACED_DEF)
+
+# floorplan and scan targets
+slice-check: $(SLICE_PLACED_DEF)
+	python3 scripts/check_floorplan.py --def $(SLICE_PLACED_DEF) --config $(SLICE_FLOW)/config.mk \
+		--lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+		--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+		--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+		--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef

@@ -1,0 +1,58 @@
+include = "signoff/flc_slice.limits.toml"
+design = "designs/flc_slice.json"
+
+[files]
+synth = "build/flc_slice/synth/flc_slice.v"
+def = "build/flc_slice/final/flc_slice.def"
+gds = "build/flc_slice/final/flc_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/flc_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/flc_slice_shift.sdc"]
+
+# port budgets of the slice, derived from the band's wire lengths in the constraints document
+[[timing.port]]
+name = ["rsp_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.566]
+output_ns = [0.0, 0.566]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["ctl_spare"]
+reason = "reserved for the epoch of the later change, tied low at the top"
+
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
