@@ -199,7 +199,8 @@ def check(design, sizes, settings):
     def next_stage(net):
         """The flop whose SI the net reaches through buffers and inverters, or the end at scan_out."""
         frontier = [net]
-        for _ in range(8):
+        # repair can put a long buffer tree between a shared QN and the next SI
+        for _ in range(32):
             reached = []
             for current in frontier:
                 for component, pin in loads.get(current, []):
@@ -212,13 +213,6 @@ def check(design, sizes, settings):
                     if pin == "A" and re.match(r"(BUF|INV|HB)", master):
                         reached.append(drivers.get((component, "Y")))
             frontier = [item for item in reached if item]
-        return None, None
-        for component, pin in loads.get(net, []):
-            master = design.components.get(component, ("", None))[0]
-            if pin == "A" and re.match(r"(BUF|INV|HB)", master):
-                kind, found = next_stage(drivers.get((component, "Y")), depth - 1)
-                if kind:
-                    return kind, found
         return None, None
     chains = sorted(name for name in net_of_pin if re.match(r"scan_in\[\d+\]$", name))
     if not chains:
