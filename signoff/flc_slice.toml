@@ -53,6 +53,6 @@ names = ["ctl_spare"]
 reason = "reserved for the epoch of the later change, tied low at the top"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"

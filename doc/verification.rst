@@ -1,0 +1,151 @@
+Verification of Harnosand-FLC
+=============================
+
+The top-level testbench ``flc_tb`` checks ``flc_top`` at its ports against the interface document and the specification.
+It instantiates the block once as ``dut``, never looks inside it, and runs unchanged on the RTL and on the synthesized and routed netlists.
+It drives ``clk`` at the period given by ``+period_ns`` (0.943 ns by default), ``ring_clk`` at 20 ns with a random phase, both resets low-active, and ``scan_en`` at 0.
+A run is chosen with ``+test=NAME`` and seeded with ``+seed=N``.
+It ends with ``BENCH PASS`` as its last line, or prints ``ERROR`` lines and ends with ``BENCH FAIL``.
+
+Testbench
+---------
+
+The testbench has four parts, and only the first instantiates the block.
+
+==================  ============================================================================================
+Module              Contents
+==================  ============================================================================================
+``flc_tb``          Clocks and resets, key driver, result scoreboard, port checks, background traffic, the runs
+``flc_tb_engine``   Engine model on the east ports, not reset with the core
+``flc_tb_ring``     Ring master and pass-through checker on the north ports
+``flc_tb_pkg``      Key and class functions shared by the others
+==================  ============================================================================================
+
+Every flow is a number.
+Its key carries the number in the source address and sets ``key[2:0]`` so that the flow lands in slice ``number mod 8``, and the other fields come from a hash of the number.
+The engine answers a request with a class that is a fixed function of the flow and of the rules generation in force when the request was transferred.
+The generation can be read back from a class, so the scoreboard can tell which rules a result came from.
+The bench starts new rules just before each ``CTRL.FLUSH`` write, as the control plane does.
+
+The engine model takes a request when its ``eng_req_ready`` is high, which a run holds high or raises in 30% to 50% of cycles, and the flush run holds low for a while.
+It answers every request exactly once, after a delay of 1 to 24 cycles, in any order.
+Answers to requests made before a core reset stay offered through the reset and are taken first after it.
+
+The ring master sends register requests to node 9 and, in the cycles it leaves free, foreign flits (requests for other nodes and responses naming any node).
+It checks every cycle of ``ring_out_*`` against the flit that entered two ``ring_clk`` cycles before.
+
+Checks
+------
+
+=====================================================  ==========================================================================================
+Check                                                  Rule
+=====================================================  ==========================================================================================
+Every accepted key gets one result, in order           Sequence numbers in acceptance order, lane 0 before lane 1, no result without a key
+Class                                                  The engine's answer for the key under some generation issued so far
+Class after a flush                                    A key accepted more than 3 ``ring_clk`` plus 8 ``clk`` periods after the ``FLUSH`` flit has the new generation or a later one
+Hit                                                    ``res_hit`` 1 only when the engine answered that key with that class before, since the last core reset
+Present keys hit                                       After inserts have settled, misses of inserted flows do not exceed ``INSERT_LOSSES``
+Lane rules                                             ``res_valid`` is never 2'b10, the bench never drives ``key_valid`` 2'b10
+Held outputs                                           A result or engine request stays offered, unchanged, until it is taken
+Engine rate                                            No request offered in the cycle after a request transfer
+Engine tags and flows                                  Tags of outstanding requests differ, and a flow has one outstanding request unless a flush came in between
+Engine requests per flow                               Exactly one request for each flow in the runs that allow no other outcome
+Intake stops for a flush                               ``key_ready`` low from 3 ``ring_clk`` plus 8 ``clk`` periods after the ``FLUSH`` flit until 250 cycles after it
+Readiness at a core reset                              ``key_ready``, ``eng_rsp_ready``, ``res_valid`` and ``eng_req_valid`` low 1 ps after ``rst_n`` falls and in every cycle of the reset
+Release of a core reset                                No ready high at the first edge, ``eng_rsp_ready`` high from the 5th edge on, ``key_ready`` high by the 300th
+Accesses as a reset ends                               In ``reset_core`` and ``reset_both`` a key is offered in the first cycle after every core reset, and an engine answer after at least one
+Ring pass-through                                      Every flit leaves two cycles later, unchanged unless it is a request for this node, then as its response
+Ring at a ring reset                                   ``ring_out_valid`` low 1 ps after ``ring_rst_n`` falls and while it is low, flits of the first two cycles after release lost, the third served
+Registers                                              ``ID``, ``CTRL`` and unused addresses read their fixed values, ``SCRATCH`` holds what was written and clears on the ring reset, ``STATUS`` bits 31:3 are 0
+Counters                                               At rest, ``LOOKUPS``, ``HITS``, ``ENGINE_REQUESTS``, ``DROPPED_ANSWERS`` and ``FLUSHES`` equal the bench's counts since the last core reset, and ``MISSES`` is ``LOOKUPS`` minus ``HITS``
+Progress                                               A key or a result moves at least once in 5,000 cycles while either is waiting, and every run has a cycle limit
+=====================================================  ==========================================================================================
+
+Runs
+----
+
+Each run starts with both resets at their minimum length, asserted from time zero, and waits for ``key_ready``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 20
+
+   * - Run
+     - What it drives and checks
+     - Review case
+   * - ``workload``
+     - Warms 256 flows, 32 per slice, and measures the hit latency on 24 single probes. Then offers both lanes in every cycle for 2,000 cycles, on hits whose lanes go to different slices, and keeps the ports idle for 1,000 cycles.
+     - throughput, hit latency, idle power
+   * - ``miss_park``
+     - Six back-to-back packets of one flow, one key on both lanes, and eight flows answered out of order. Then one flow in every cycle for each answer delay from 1 to 24 cycles, so that an answer meets a miss of its flow at the table. One engine request per flow, then every flow hits.
+     - 4
+   * - ``pmt_full``
+     - 128 new flows straight after reset, 16 per slice, on both lanes in every cycle with answers after 16 to 24 cycles, then the same flows mixed with 64 new ones.
+     - 1
+   * - ``stash_load``
+     - 920 and then 1,000 distinct flows into slice 5, each time followed by every flow again. Reports the load reached and ``INSERT_LOSSES``.
+     - 7
+   * - ``flush``
+     - Six flushes, each with the engine refusing requests so that the table fills, new misses and hits during the flush, and the engine released 30 to 300 cycles after the ``FLUSH`` flit. All warm flows again at the end.
+     - 3, 13, 15
+   * - ``backpressure``
+     - Random traffic with ``res_ready`` at 50% and then 20% of cycles, and ``eng_req_ready`` at 50% and then 30%.
+     - 6
+   * - ``reset_core``
+     - Eight core resets in mid-traffic with answers outstanding, each 0 to 85 ns after a ``FLUSH``, ``SNAPSHOT`` or combined write, with ``STATUS`` read 4 ring cycles into the reset and the counters checked after every second one.
+     - 2, 10, 14
+   * - ``reset_ring``
+     - 36 ring resets during a ``FLUSH`` handshake, 6.25 ns apart over its first 100 ns and then one per ring cycle up to 500 ns, and 8 during a ``SNAPSHOT``. ``FLUSHES`` must grow by 0 or 1, and a flush that ran must have stopped intake in time.
+     - 10
+   * - ``reset_both``
+     - Both resets together, three times, in mid-traffic, with ring flits in the first three cycles after release.
+     - 2, 10
+   * - ``registers``
+     - Register values, foreign flits, counters, a counter read racing a ``SNAPSHOT``, a second ``FLUSH`` while busy (ignored), ``FLUSH`` with ``SNAPSHOT`` in one write, eight answers on free tags, and a long core reset with reads and commands.
+     - 10, 15
+   * - ``flow_burst``
+     - One new flow in every cycle on lane 0, once per slice, and one flow on both lanes in every cycle. One engine request per flow.
+     - 5
+
+The figures that the runs print are these.
+
+============================  ========================  ==================================================================
+Figure                        Run                       Meaning
+============================  ========================  ==================================================================
+``lookups_per_cycle``         ``workload``              Keys accepted in the 2,000-cycle window divided by 2,000, must be 2.0
+``hit_latency_cycles``        ``workload``              Largest count of edges from a hit's key transfer to its ``res_valid``, at most 16
+``load_start_ns``             ``workload``              First edge of the load window
+``load_end_ns``               ``workload``              Last edge of the load window
+``idle_start_ns``             ``workload``              Start of the idle window
+``idle_end_ns``               ``workload``              End of the idle window
+``slice_load_pct``            ``stash_load``            Entries held in slice 5 over its 1,024 ways' entries, after 1,000 flows
+``insert_losses``             ``stash_load``            ``INSERT_LOSSES`` after 1,000 flows
+``cycles``                    every run                 ``clk`` cycles of the run
+============================  ========================  ==================================================================
+
+In the workload the key and engine inputs hold their last values while not valid and the ring carries no flit, so that idle activity is that of the block alone.
+In every other run, inputs that are not valid carry random values.
+
+Resets
+------
+
+A reset at the minimum length is held until 93 ``clk`` edges and 5 ``ring_clk`` edges have passed, which is the interface document's minimum in whole cycles of both clocks.
+Resets are asserted and released clear of both clocks' edges.
+A ring reset is released early in a ``ring_clk`` cycle, so that flits queued at the release arrive at the first, second and third edges after it.
+The readiness checks at an assertion are made 1 ps after the reset falls.
+
+The bench sets all of its own state at time zero and judges no output of the block until the first reset has been held for its minimum length.
+That lets the runs start from any register contents, as the gate-level runs of sign-off do.
+
+Running
+-------
+
+``make sim`` builds the testbench once in Verilator, runs every test and lists each as passed or failed, with logs in ``build/sim``.
+``SIM_TESTS`` selects runs, ``SIM_SEED`` sets the seed, and ``SIM_START=2`` starts every register at a random value instead of zero.
+The sign-off command runs the same testbench on its own.
+
+Not covered
+-----------
+
+The testbench does not cover scan shift, the ``shift`` mode's reset lengths, counter wrap-around or the epoch register of the later change.
+It reads ``CORE_READY`` as 0 only 6 or more ``ring_clk`` cycles into a core reset, since the interface gives no latency for it, and reads the counters during a core reset only after that point, as the specification's clock-domain crossings section requires.

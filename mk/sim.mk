@@ -1,0 +1,48 @@
+# the bench is built once and run once per test, as the sign-off command runs it
+
+# the simulator's own Verilator front end, as tools/tools.mk names it, else plain Verilator
+SIM_VERILATOR ?= $(if $(SIM_EXE),$(SIM_EXE) verilate,verilator)
+
+SIM_DIR := $(BUILD)/sim
+SIM_TESTS ?= workload miss_park pmt_full stash_load flush backpressure reset_core reset_ring reset_both registers flow_burst
+SIM_SEED ?= 1
+SIM_PERIOD_NS ?= 0.943
+
+# 0 starts every register at zero, 2 at random values
+SIM_START ?= 0
+
+SIM_MODELS := $(wildcard tb/models/*.sv)
+SIM_RTL := $(wildcard rtl/*.sv)
+SIM_BENCH := tb/flc_tb_pkg.sv tb/flc_tb_engine.sv tb/flc_tb_ring.sv tb/flc_tb.sv
+
+.PHONY: sim sim-build
+
+sim-build: $(SIM_DIR)/obj/flc_tb
+
+$(SIM_DIR)/obj/flc_tb: $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
+	mkdir -p $(SIM_DIR)
+	$(SIM_VERILATOR) --binary --timing --timescale 1ns/1ps \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  --x-initial unique --x-assign unique \
+	  --build-jobs $(THREADS) --top-module flc_tb \
+	  --Mdir $(SIM_DIR)/obj -o flc_tb \
+	  $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) > $(SIM_DIR)/build.log 2>&1 \
+	  || { grep -m 5 '%Error' $(SIM_DIR)/build.log; exit 1; }
+
+# a run passes when its last line before the simulator's own report is BENCH PASS
+sim: $(SIM_DIR)/obj/flc_tb
+	@status=0; \
+	for test in $(SIM_TESTS); do \
+	  log=$(SIM_DIR)/$$test.log; \
+	  $(SIM_DIR)/obj/flc_tb +verilator+seed+$(SIM_SEED) +verilator+rand+reset+$(SIM_START) \
+	    +test=$$test +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
+	    echo "pass  $$test"; \
+	  else \
+	    echo "FAIL  $$test  ($$log)"; \
+	    grep -m 3 '^ERROR' $$log; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status

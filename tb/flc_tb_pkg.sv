@@ -1,0 +1,106 @@
+package flc_tb_pkg;
+
+  localparam int FLOWS = 8192;
+  localparam int GENERATIONS = 64;
+  localparam logic [11:0] KEY_PREFIX = 12'h0A7;
+  localparam logic [31:0] ID_VALUE = 32'h464C4301;
+
+  localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_CTRL = 8'h01;
+  localparam logic [7:0] ADDR_STATUS = 8'h02;
+  localparam logic [7:0] ADDR_SCRATCH = 8'h03;
+  localparam logic [7:0] ADDR_LOOKUPS = 8'h08;
+  localparam logic [7:0] ADDR_HITS = 8'h09;
+  localparam logic [7:0] ADDR_MISSES = 8'h0A;
+  localparam logic [7:0] ADDR_ENGINE_REQUESTS = 8'h0B;
+  localparam logic [7:0] ADDR_DROPPED_ANSWERS = 8'h0C;
+  localparam logic [7:0] ADDR_INSERT_LOSSES = 8'h0D;
+  localparam logic [7:0] ADDR_FLUSHES = 8'h0E;
+
+  typedef struct packed {
+    logic        valid;
+    logic        resp;
+    logic        write;
+    logic [3:0]  node;
+    logic [7:0]  addr;
+    logic [31:0] data;
+  } flit_t;
+
+  int errors;
+  longint cycle;
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("ERROR at %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  function automatic logic [31:0] mix32(input logic [31:0] value, input logic [31:0] salt);
+    logic [31:0] x;
+    x = value ^ salt;
+    x = x ^ (x >> 16);
+    x = x * 32'h7feb352d;
+    x = x ^ (x >> 15);
+    x = x * 32'h846ca68b;
+    x = x ^ (x >> 16);
+    return x;
+  endfunction
+
+  function automatic logic [2:0] slice_of_key(input logic [103:0] key);
+    return key[74:72] ^ key[42:40] ^ key[26:24] ^ key[10:8] ^ key[2:0];
+  endfunction
+
+  // the flow number sits in the source address, and key[2:0] puts the flow in slice id % 8
+  function automatic logic [103:0] make_key(input int id);
+    logic [103:0] key;
+    logic [31:0] number;
+    logic [31:0] destination;
+    logic [31:0] ports;
+    logic [31:0] protocol;
+    number = id;
+    destination = mix32(number, 32'h1b873593);
+    ports = mix32(number, 32'hcc9e2d51);
+    protocol = mix32(number, 32'he6546b64);
+    key[103:72] = {KEY_PREFIX, number[19:0]};
+    key[71:40] = destination;
+    key[39:8] = ports;
+    key[7:0] = {protocol[7:3], 3'b000};
+    key[2:0] = slice_of_key(key) ^ number[2:0];
+    return key;
+  endfunction
+
+  function automatic int id_of_key(input logic [103:0] key);
+    int id;
+    if ($isunknown(key) || key[103:92] != KEY_PREFIX) begin
+      return -1;
+    end
+    id = int'(key[91:72]);
+    if (id >= FLOWS || make_key(id) != key) begin
+      return -1;
+    end
+    return id;
+  endfunction
+
+  // one class per flow and rules generation, with the generation readable back from it
+  function automatic logic [15:0] class_of(input int id, input int generation);
+    logic [31:0] hash;
+    logic [7:0] tag;
+    hash = mix32(id, 32'h85ebca6b);
+    tag = generation[7:0];
+    return hash[15:0] ^ {tag, tag};
+  endfunction
+
+  function automatic int generation_of(input int id, input logic [15:0] class_value);
+    logic [31:0] hash;
+    logic [15:0] difference;
+    if ($isunknown(class_value)) begin
+      return -1;
+    end
+    hash = mix32(id, 32'h85ebca6b);
+    difference = class_value ^ hash[15:0];
+    if (difference[15:8] != difference[7:0] || difference[7:0] >= GENERATIONS) begin
+      return -1;
+    end
+    return int'(difference[7:0]);
+  endfunction
+
+endpackage
