@@ -40,7 +40,7 @@ $(SLICE_BUILD)/stamps/%.sha: FORCE
 
 $(SLICE_BUILD)/stamps/floorplan.sha: $(SLICE_NETLIST)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-views slice-eqcheck slice-early slice-check slice-picture FORCE
+.PHONY: slice-synth slice-floorplan slice-place slice-views slice-eqcheck slice-early slice-check slice-picture slice-placed-check FORCE
 FORCE:
 
 # synthesis
@@ -116,3 +116,9 @@ slice-check: $(SLICE_PLACED_DEF)
 		--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 		--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 		--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# what CI must catch before routing: unconstrained endpoints, unmatched constraints, illegal macros, open supplies
+slice-placed-check: $(SLICE_RESULTS)/3_place.odb
+	CHECK_LIBS='$(SLICE_SLOW_LIBS)' CHECK_ODB=$(SLICE_RESULTS)/3_place.odb CHECK_SDC='$(SLICE_SDC)' \
+		$(PNR_EXE) -threads $(THREADS) -exit flow/common/check_placed.tcl > $(SLICE_REPORTS)/placed_check.log 2>&1; \
+		status=$$?; grep -E '^(FAIL|placed database)' $(SLICE_REPORTS)/placed_check.log; exit $$status
