@@ -7,6 +7,11 @@ create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# functional mode
+# scan_en changes only while the clocks run at the shift period or stand still, so it is held at 0 here
+# and its transitions are timed in the shift constraints
+set_case_analysis 0 [get_ports scan_en]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -8,8 +8,7 @@ set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # scan shift
-# scan_en is held at 1 here only, and left free in the functional constraints so that the flow repairs hold on the chains
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its transitions into shift and back to capture are timed at the shift clock
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -9,8 +9,7 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # shift mode
-# scan_en is held at 1 for the whole of shift, so only the chains' own paths are timed through the scan flops
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its transitions into shift and back to capture are timed at the shift clock
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

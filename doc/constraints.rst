@@ -7,12 +7,13 @@ Times in the constraint files are in ps and loads in fF, as the ASAP7 libraries 
 ============  =======================================  ========  =================================
 Mode          File                                     Period    ``scan_en``
 ============  =======================================  ========  =================================
-``func``      ``constraints/flc_slice_func.sdc``       943 ps    free
-``shift``     ``constraints/flc_slice_shift.sdc``      10 ns     1 by case analysis
+``func``      ``constraints/flc_slice_func.sdc``       943 ps    0 by case analysis
+``shift``     ``constraints/flc_slice_shift.sdc``      10 ns     free
 ============  =======================================  ========  =================================
 
 The flow reads the functional file.
-``scan_en`` is left free there, so that the flow times and repairs hold on the chains as well.
+``scan_en`` changes only while the clocks run at the shift period or stand still, so it is held at 0 there and its transitions are timed in ``shift``.
+The scan flop's SI hold check has no condition on SE, so the flow still times and repairs hold on the chains.
 
 Clock and variation
 -------------------
@@ -67,7 +68,7 @@ Exceptions
 ==========================================  ====================================================================
 Exception                                   Reason
 ==========================================  ====================================================================
-``set_case_analysis 1 scan_en`` (shift)     Shift mode holds the scan enable, and functional paths into D are cut
+``set_case_analysis 0 scan_en`` (func)      Functional mode holds the scan enable, which is timed at the shift clock
 10% derate on ``fakeram_256x128``           The macro has a typical view only
 ==========================================  ====================================================================
 

@@ -42,11 +42,12 @@ chains 70 and 71               south  ``ring_clk``  8,000        8,000         4
 ``ring_node_id`` is a strap that does not change while the ring runs.
 It is timed as one more ring input rather than cut, which needs no exception and costs nothing at 20 ns.
 
-``scan_en`` is left free in the functional mode, so that the layout flow sees the shift paths and repairs their hold.
-The test ports therefore need a budget in that mode too, and 40% of the clock period leaves the tester the remaining 60%.
+``scan_en`` is held at 0 by case analysis in the functional mode, because it changes only while the clocks run at the shift period or stand still.
+The scan flop's SI hold check has no condition on SE, so the layout flow still repairs hold on the chains.
+The test ports keep a budget in that mode, 40% of the clock period, which leaves the tester the remaining 60%.
 
 In ``shift`` every data port has 4,000 ps in and out, 40% of the 10 ns shift period, on ``clk`` or on ``ring_clk`` by the same split as above.
-``scan_en`` is held at 1 by case analysis.
+``scan_en`` is left free, so its transitions into shift and back to capture are timed at 10 ns.
 
 Exceptions
 ----------
@@ -54,7 +55,7 @@ Exceptions
 ==========================================================  =========  ====================================================
 Exception                                                   Modes      Reason
 ==========================================================  =========  ====================================================
-``set_case_analysis 1`` on ``scan_en``                      shift      the enable stays high for the whole of shift
+``set_case_analysis 0`` on ``scan_en``                      func       the enable changes only at the shift period
 ``set_max_delay`` of one period from ``rst_n``              both       asynchronous assertion, see below
 ``set_max_delay`` of one period from ``ring_rst_n``         both       asynchronous assertion, see below
 ``set_false_path -hold`` from both reset ports              both       asynchronous inputs have no hold relation

@@ -61,6 +61,29 @@ Rows beside the slices are removed, because a channel of under 10 um is too narr
 The edge strips take the buffers of the ring and test ports next to their pins, so that no port drives a wire across a slice.
 Before these strips were added, 98 ring inputs broke the slew limit of 320 ps, with about 374 ps on the wire from the north edge to the band.
 
+Soft placement blockages cover the die outside the band, strips included.
+Without them global placement drew the counters and part of the ring node into the north strip, next to the ring pins, and the reset and increment paths to the counters crossed a slice twice (-753 ps at SS).
+Global placement keeps logic out of the blockages, while repair buffers may still be placed there.
+Because the blockages also push the port buffers into the band, the buffer of every north and south port is set back next to its pin after global placement, before the first repair.
+
+Scan enable
+-----------
+
+Each slice needs ``scan_en`` about 320 ps before its clock, because the enable fans out to every scan flop inside it.
+The eight slice pins therefore get a buffer tree of their own, apart from the top's scan flops, and the later repairs leave it as it is.
+
+==================  ==================================================  ===========
+Buffer              Place                                               Drives
+==================  ==================================================  ===========
+``scan_en_trunk``   south strip, next to the ``scan_en`` pin            the hub
+``scan_en_hub``     middle of the band, above the pin                   both sides
+``scan_en_west``    middle of the band, at the mean x of its slices     4 slices
+``scan_en_east``    middle of the band, at the mean x of its slices     4 slices
+==================  ==================================================  ===========
+
+All four are BUFx16f.
+The trunk drives the wire across a slice, which has no rows along it.
+
 Pins
 ----
 
@@ -90,3 +113,6 @@ Checks
 ------
 
 ``scripts/check_channels.py`` reads the placed DEF and the slice LEF, and fails when a channel between neighbouring slices exceeds 10 um, when two slices overlap, or when a slice's port edge does not face the band.
+
+The placement report times setup at SS twice: with the placement estimate, and on a trial global route that is not kept.
+The second reading is needed because every wire between an edge and the band crosses a slice on M6 and M7, at about a third of the resistance that the placement estimate takes.

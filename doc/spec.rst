@@ -290,7 +290,8 @@ Clock          ``func``    ``shift``   Notes
 =============  ==========  ==========  ===================================================================
 
 Setup is checked at SS (0.63 V, 100 C) and hold at FF, in both modes, with 5% on-chip variation and a clock uncertainty of 28 ps for setup and 8 ps for hold.
-The two modes differ only in ``scan_en``, which is set to 0 by case analysis in ``func`` and to 1 in ``shift``.
+The two modes differ in their periods and in ``scan_en``, which is held at 0 by case analysis in ``func`` and left free in ``shift``.
+``scan_en`` changes only while the clocks run at the shift period or stand still, so its transitions, into shift and back to capture, are timed at 10 ns.
 In ``shift`` every clock gate is open through its test enable and both clocks run at 100 MHz.
 There is no separate capture mode, since capture runs at the ``func`` periods with ``scan_en`` at 0.
 Port budgets in ``func`` are the specification's limits: keys and results 380 ps in and 400 ps out, the engine link 500 ps both ways, and the ring 45% of its period.

@@ -48,7 +48,8 @@ $(TOP_BUILD)/stamps/floorplan: top-inputs $(TOP_NETLIST)
 		$(TOP_FLOW)/floorplan.py $(TOP_FLOW)/macro_place.tcl $(TOP_FLOW)/io.tcl $(TOP_FLOW)/pdn.tcl,$(THREADS))
 
 $(TOP_BUILD)/stamps/place: top-inputs $(TOP_BUILD)/stages/floorplan
-	$(call top_stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/report_place.tcl,$(THREADS))
+	$(call top_stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/port_buffers.tcl $(TOP_FLOW)/scan_enable.tcl \
+		$(TOP_FLOW)/report_place.tcl,$(THREADS))
 
 # synthesis with the slice as a black box timed by its Liberty
 # the reset synchronizers are the top's only registers with an asynchronous reset, so their flop is allowed here

@@ -41,3 +41,5 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+export PRE_RESIZE_TCL = $(FLC_TOP_FLOW)/port_buffers.tcl
+export POST_RESIZE_TCL = $(FLC_TOP_FLOW)/scan_enable.tcl

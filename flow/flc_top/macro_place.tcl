@@ -45,3 +45,14 @@ foreach row [$block getRows] {
     }
 }
 puts "rows kept in the band ($band_low to $band_high um) and edge strips: [llength [$block getRows]]"
+
+# soft blockages outside the band
+# global placement otherwise pulls the counters and the ring node toward the north pins, about 180 um from the
+# band that holds their loads on the core clock. Repair buffers may still be placed in the strips next to the pins.
+set core [$block getCoreArea]
+foreach span [list [list [$core yMin] [expr {round($band_low * $dbu)}]] [list [expr {round($band_high * $dbu)}] [$core yMax]]] {
+    lassign $span low high
+    set blockage [odb::dbBlockage_create $block [$core xMin] $low [$core xMax] $high]
+    $blockage setSoft
+}
+puts "soft placement blockages below $band_low um and above $band_high um"

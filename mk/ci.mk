@@ -1,0 +1,20 @@
+# the checks of every landing; the whole sign-off is make signoff
+SIGNOFF_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci ci-function ci-slice ci-early
+
+ci: model-test ci-function ci-slice ci-early
+	@echo "ci passed"
+
+# bench and mutants at both levels
+ci-function:
+	signoff run signoff/flc_slice.toml --only $(SIGNOFF_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/flc_slice.function
+	signoff run signoff/flc_top.toml --only $(SIGNOFF_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/flc_top.function
+
+# the slice through placement, held to its constraints, floorplan and scan targets, and proved equal to the RTL
+ci-slice: slice-place slice-placed-check slice-check slice-eqcheck
+
+# constraints and taps of both levels before routing
+ci-early: slice-place slice-views top-synth
+	signoff run signoff/flc_slice.toml --early $(SLICE_PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/flc_slice.early
+	signoff run signoff/flc_top.toml --early $(TOP_NETLIST) -j $(THREADS) --out $(BUILD)/signoff/flc_top.early

@@ -1,0 +1,8 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
+top_place_edge_strips,flc_top,place,-753.09,-13307.19,35.98,,,,,rows in the band and edge strips; counters placed in the north strip
+top_place_soft_blockages,flc_top,place,-146.26,-679.09,24.44,,,,,soft blockages over the strips; scan_en to the slices is the worst path
+top_place_scan_enable_tree,flc_top,place,-121.46,-938.75,24.41,,,,,scan_en tree of its own to the slices; port buffers pulled into the band (slew up to 651 ps)
+top_place_port_buffers,flc_top,place,-121.57,-933.91,24.50,,,6563.84,49399,port buffers set at their pins; -8.95 ps WNS on trial global routes
+slice_place_six_chains,flc_slice,place,10.6,0.0,17.5,,,8490,,six chains of 690 flops; worst paths scan_en to the stash SE pins
+slice_place_seven_chains,flc_slice,place,39.6,0.0,15.0,,,8495,17026,seven chains of 586 to 592 flops; scan_en held at 0 in func
+top_place_scan_en_in_shift,flc_top,place,0.00,0.00,,,,,45609,scan_en held at 0 in func and timed in shift; -113.35 ps WNS on trial global routes (reorder buffer head to res_class)
