@@ -2,9 +2,11 @@
 BUILD ?= build
 THREADS ?= 4
 
-.PHONY: all test model sim synth place signoff clean
+.PHONY: all test clean
 
 all: test
+
+test: ci
 
 include tools/tools.mk
 -include mk/*.mk

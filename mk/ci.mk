@@ -1,15 +1,16 @@
 # the checks of every landing; the whole sign-off is make signoff
-SIGNOFF_CHECKS ?= lock,design,bench,mutants
+SLICE_CHECKS ?= lock,design,bench
+TOP_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci ci-function ci-slice ci-early
 
 ci: model-test ci-function ci-slice ci-early
 	@echo "ci passed"
 
-# bench and mutants at both levels
+# the bench at both levels; mutants are drawn at the top, over every module of both levels
 ci-function:
-	signoff run signoff/flc_slice.toml --only $(SIGNOFF_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/flc_slice.function
-	signoff run signoff/flc_top.toml --only $(SIGNOFF_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/flc_top.function
+	signoff run signoff/flc_slice.toml --only $(SLICE_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/flc_slice.function
+	signoff run signoff/flc_top.toml --only $(TOP_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/flc_top.function
 
 # the slice through placement, held to its constraints, floorplan and scan targets, and proved equal to the RTL
 ci-slice: slice-place slice-placed-check slice-check slice-eqcheck

@@ -15,4 +15,4 @@ foreach net [$block getNets] {
 
 gui::fit
 set height [ord::dbu_to_microns [[$block getBBox] getDY]]
-save_image -resolution [expr {$height / 2000.0}] $::env(TOP_PICTURE_PNG)
+save_image -resolution [expr {$height / 900.0}] $::env(TOP_PICTURE_PNG)
