@@ -64,3 +64,12 @@ endef
 comma := ,
 empty :=
 space := $(empty) $(empty)
+
+# four-state simulation of a bench: $(1) top, $(2) sources, $(3) log; fails on $error or a failed assertion
+define four_state_sim
+$(SIM_EXE) sim --top $(1) --timescale 1ns/1ps $(2) > $(3) 2>&1 || { tail -8 $(3); exit 1; }
+tail -1 $(3)
+endef
+
+# the simulator's own Verilator front end
+SIM_VERILATE = $(SIM_EXE) verilate
