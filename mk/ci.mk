@@ -4,7 +4,7 @@ TOP_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci ci-function ci-slice ci-early
 
-ci: model-test ci-function ci-slice ci-early
+ci: model-test fourstate fourstate-fault ci-function ci-slice ci-early
 	@echo "ci passed"
 
 # the bench at both levels; mutants are drawn at the top, over every module of both levels
