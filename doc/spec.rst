@@ -159,10 +159,11 @@ Cycle  Unit                  Register at the end of the cycle
 8      Slice, stage Q        Slice response port register
 9      Response collect      Top response register in front of the slice
 10     Reorder buffer        Reorder buffer entry
-11     Reorder buffer        Result port registers, after retirement
+11     Reorder buffer        Retire window, the four entries from the head
+12     Reorder buffer        Result port registers, after retirement
 =====  ====================  ======================================================================
 
-The result port registers are loaded ten edges after the key transfer, and the receiver first sees ``res_valid`` at the eleventh, so a hit takes 11 cycles by the interface document's count.
+Row 1 is the edge of the key transfer itself, so the result port registers are loaded, and ``res_valid`` is first seen, at the eleventh edge after it, and a hit takes 11 cycles by the interface document's count.
 The limit is 16 cycles, and the workload prints the largest latency it sees as ``FIGURE hit_latency_cycles``.
 The other five cycles are kept for register stages that placement may ask for on the band, which runs about 400 um from the ingress and the reorder buffer in the west to the farthest slices.
 The likely places are the lane broadcast and the return from the slice response registers to the reorder buffer.

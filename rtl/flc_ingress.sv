@@ -46,6 +46,10 @@ module flc_ingress (
   logic [15:0]  slot_seq1   [2];
   logic [2:0]   slot_slice0 [2];
   logic [2:0]   slot_slice1 [2];
+  logic [7:0]   slot_need_one [2];
+  logic [7:0]   slot_need_two [2];
+  logic [7:0]   key_slice0;
+  logic [7:0]   key_slice1;
   logic         head_valid;
   logic         head_pair;
   logic [103:0] head_tuple0;
@@ -58,14 +62,18 @@ module flc_ingress (
   logic [6:0]   rob_used_by_change [5];
   logic [7:0]   need_one;
   logic [7:0]   need_two;
+  logic [7:0]   clear_hold;
+  logic [7:0]   clear_pop;
   logic [7:0]   slice_clear;
   logic         advance;
   logic [5:0]   tail;
+  logic [5:0]   tail_step;
   logic [6:0]   rob_used;
   logic [6:0]   rob_used_next;
   logic [2:0]   room_by_accepted;
   logic         rob_room;
-  logic         skid_room;
+  logic         skid_room_hold;
+  logic         skid_room_advance;
   logic         unit_enable;
   logic         unit_clk;
 
@@ -74,6 +82,8 @@ module flc_ingress (
   assign accepted_count = transfer ? {key_valid[1], ~key_valid[1]} : 2'd0;
 
   // key port registers and skid slot
+  // each slot keeps the dispatch queues that its pair needs, decoded as it is written, so the head's credit
+  // check starts from registers
   assign unit_enable = transfer | (fill != 2'd0) | ~reset_n;
 
   flc_clock_gate u_unit_gate (
@@ -83,9 +93,14 @@ module flc_ingress (
     .gated_clk   (unit_clk)
   );
 
+  assign key_slice0 = 8'd1 << slice_index(key_tuple0);
+  assign key_slice1 = 8'd1 << slice_index(key_tuple1);
+
   always_ff @(posedge unit_clk) begin
     if (transfer) begin
       slot_pair[write_pointer] <= key_valid[1];
+      slot_need_one[write_pointer] <= key_slice0 ^ ({8{key_valid[1]}} & key_slice1);
+      slot_need_two[write_pointer] <= key_slice0 & {8{key_valid[1]}} & key_slice1;
       slot_tuple0[write_pointer] <= key_tuple0;
       slot_tuple1[write_pointer] <= key_tuple1;
       slot_seq0[write_pointer] <= key_seq0;
@@ -103,12 +118,14 @@ module flc_ingress (
   assign head_slice1 = 8'd1 << slot_slice1[read_pointer];
 
   // dispatch queue credits
+  // slice_pop comes from across the band, so it enters the credit check last
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      need_one[s] = head_slice0[s] ^ (head_pair & head_slice1[s]);
-      need_two[s] = head_slice0[s] & head_pair & head_slice1[s];
-      slice_clear[s] = (~need_one[s] | (credit[s] != 2'd0) | slice_pop[s])
-                     & (~need_two[s] | (credit[s] == 2'd2) | ((credit[s] == 2'd1) & slice_pop[s]));
+      need_one[s] = slot_need_one[read_pointer][s];
+      need_two[s] = slot_need_two[read_pointer][s];
+      clear_hold[s] = (~need_one[s] | (credit[s] != 2'd0)) & (~need_two[s] | (credit[s] == 2'd2));
+      clear_pop[s] = ~need_two[s] | (credit[s] == 2'd1) | (credit[s] == 2'd2);
+      slice_clear[s] = clear_hold[s] | (slice_pop[s] & clear_pop[s]);
     end
   end
 
@@ -154,7 +171,9 @@ module flc_ingress (
   end
 
   assign rob_room = accepted_count[1] ? room_by_accepted[2] : (accepted_count[0] ? room_by_accepted[1] : room_by_accepted[0]);
-  assign skid_room = (fill == 2'd0) | ((fill == 2'd1) & (~transfer | advance)) | (~transfer & advance);
+  assign skid_room_hold = (fill == 2'd0) | ((fill == 2'd1) & ~transfer);
+  assign skid_room_advance = ~fill[1] | ~transfer;
+  assign tail_step = tail + (head_pair ? 6'd2 : 6'd1);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -169,8 +188,8 @@ module flc_ingress (
       read_pointer <= read_pointer ^ advance;
       fill <= fill_next;
       rob_used <= rob_used_next;
-      tail <= tail + (advance ? {4'd0, head_pair, ~head_pair} : 6'd0);
-      ready_q <= intake_enable & skid_room & rob_room;
+      tail <= advance ? tail_step : tail;
+      ready_q <= intake_enable & rob_room & (advance ? skid_room_advance : skid_room_hold);
     end
   end
 

@@ -247,11 +247,11 @@ module flc_pmt (
   end
 
   // inserts to the owning slice
+  // the next insert loads only after the last has left, so the 123 data enables never wait for a slice's ins_ready
   assign pending = answered & ~insert_issued;
   assign pick = lowest(pending);
-  assign insert_busy = ins_valid != 8'd0;
   assign insert_done = (ins_valid & ins_ready) != 8'd0;
-  assign insert_load = (pending != 8'd0) & (~insert_busy | insert_done);
+  assign insert_load = (pending != 8'd0) & ~insert_busy;
   assign answered_any = answered != 8'd0;
 
   always_ff @(posedge clk) begin
@@ -267,10 +267,13 @@ module flc_pmt (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ins_valid <= 8'd0;
+      insert_busy <= 1'b0;
     end else if (insert_load) begin
       ins_valid <= insert_slice;
+      insert_busy <= 1'b1;
     end else if (insert_done) begin
       ins_valid <= 8'd0;
+      insert_busy <= 1'b0;
     end
   end
 

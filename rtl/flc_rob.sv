@@ -60,13 +60,18 @@ module flc_rob (
   logic [6:0]  head;
   logic [6:0]  tail;
   logic [6:0]  available;
-  logic [4:0]  odd_index;
-  logic [4:0]  even_index;
-  logic        first_odd;
-  logic [33:0] even_entry [32];
-  logic [33:0] odd_entry  [32];
+  logic [33:0] entry [64];
+  logic [1:0]  head_bank;
+  logic [3:0]  bank_retired;
+  logic [15:0] bank_select [4];
+  logic [33:0] window_next [4];
+  logic [33:0] window [4];
+  logic [1:0]  window_offset;
+  logic [2:0]  window_available;
   logic [33:0] first_entry;
   logic [33:0] second_entry;
+  logic        first_allowed;
+  logic        second_allowed;
   logic        retire_first;
   logic        retire_second;
   logic        take;
@@ -160,25 +165,68 @@ module flc_rob (
       end
     end
 
-    if (i % 2 == 0) begin : g_even
-      assign even_entry[i / 2] = {done[i], hit[i], class_q[i], seq[i]};
-    end else begin : g_odd
-      assign odd_entry[i / 2] = {done[i], hit[i], class_q[i], seq[i]};
+    assign entry[i] = {done[i], hit[i], class_q[i], seq[i]};
+  end
+
+  // retire window
+  // the next entry of each of four banks (index mod 4) is read a cycle ahead through a one-hot row select, so the
+  // result port registers load from four registers and not from the 64-entry mux. Only entries that were already
+  // allocated at that read may retire from it.
+  assign available = tail - head;
+  assign head_bank = head[1:0];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      window_next[b] = '0;
+      for (int r = 0; r < 16; r++) begin
+        window_next[b] = window_next[b] | ({34{bank_select[b][r]}} & entry[4 * r + b]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tail != head) begin
+      window <= window_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      window_offset <= 2'd0;
+      window_available <= 3'd0;
+    end else begin
+      window_offset <= retire_count;
+      window_available <= (available > 7'd4) ? 3'd4 : available[2:0];
     end
   end
 
   // retirement, two per cycle in order
-  assign available = tail - head;
-  assign first_odd = head[0];
-  assign odd_index = head[5:1];
-  assign even_index = head[5:1] + {4'd0, head[0]};
-  assign first_entry = first_odd ? odd_entry[odd_index] : even_entry[even_index];
-  assign second_entry = first_odd ? even_entry[even_index] : odd_entry[odd_index];
+  assign first_entry = window[head_bank];
+  assign second_entry = window[head_bank + 2'd1];
+  assign first_allowed = {1'b0, window_offset} < window_available;
+  assign second_allowed = {1'b0, window_offset} + 3'd1 < window_available;
 
   assign take = ~res_valid_q[0] | res_ready;
-  assign retire_first = (available != 7'd0) & first_entry[33];
-  assign retire_second = retire_first & (available > 7'd1) & second_entry[33];
+  assign retire_first = first_allowed & first_entry[33];
+  assign retire_second = retire_first & second_allowed & second_entry[33];
   assign retire_count = take ? {retire_first & retire_second, retire_first ^ retire_second} : 2'd0;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_retired[b] = ((retire_count != 2'd0) & (head_bank == 2'(b)))
+                      | ((retire_count == 2'd2) & (head_bank + 2'd1 == 2'(b)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (!reset_n) begin
+        bank_select[b] <= 16'd1;
+      end else if (bank_retired[b]) begin
+        bank_select[b] <= {bank_select[b][14:0], bank_select[b][15]};
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -6,3 +6,5 @@ top_place_port_buffers,flc_top,place,-121.57,-933.91,24.50,,,6563.84,49399,port 
 slice_place_six_chains,flc_slice,place,10.6,0.0,17.5,,,8490,,six chains of 690 flops; worst paths scan_en to the stash SE pins
 slice_place_seven_chains,flc_slice,place,39.6,0.0,15.0,,,8495,17026,seven chains of 586 to 592 flops; scan_en held at 0 in func
 top_place_scan_en_in_shift,flc_top,place,0.00,0.00,,,,,45609,scan_en held at 0 in func and timed in shift; -113.35 ps WNS on trial global routes (reorder buffer head to res_class)
+top_place_rob_onehot_window,flc_top,place,0.00,0.00,24.73,,,,,one-hot reorder buffer head and a four-entry retire window; -83.84 ps WNS on trial global routes (head select into the window)
+top_place_rob_bank_window,flc_top,place,0.00,0.00,24.56,,,,47552,retire window by bank; insert register and ingress credit check from registers; 0.00 ps WNS on trial global routes (worst +11.40 ps into u_slice_7 req_key)
