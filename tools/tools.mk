@@ -73,3 +73,10 @@ endef
 
 # the simulator's own Verilator front end
 SIM_VERILATE = $(SIM_EXE) verilate
+
+# zero-delay simulation of a gate netlist and its bench: $(1) top, $(2) sources, $(3) include folder, $(4) log
+# the kit's cell models run without their specify blocks, which holds every cell at zero delay
+define gate_netlist_sim
+$(SIM_EXE) sim --top $(1) --timescale 1ns/1ps -nospecify --seed 1 --threads $(THREADS) --build-threads $(THREADS) \
+	-I $(3) $(2) > $(4) 2>&1 || { grep -m 12 '^ERROR' $(4); tail -3 $(4); exit 1; }
+endef
