@@ -65,7 +65,8 @@
       "+test=reset_ring +seed=1",
       "+test=reset_both +seed=1",
       "+test=registers +seed=1",
-      "+test=flow_burst +seed=1"
+      "+test=flow_burst +seed=1",
+      "+test=capacity +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -21,8 +21,11 @@ Module              Contents
 ``flc_tb_pkg``      Key and class functions shared by the others
 ==================  ============================================================================================
 
-Every flow is a number.
-Its key carries the number in the source address and sets ``key[2:0]`` so that the flow lands in slice ``number mod 8``, and the other fields come from a hash of the number.
+Every flow is a number, and its key lands in slice ``number mod 8`` through ``key[2:0]``.
+Runs use one of two key formats.
+Narrow keys carry the number in the source address under a fixed prefix, with the other fields hashed from the number.
+Wide keys hash the number into all 104 bits.
+The ``capacity`` run builds its own keys from the way hashes of the specification, as described under the runs.
 The engine answers a request with a class that is a fixed function of the flow and of the rules generation in force when the request was transferred.
 The generation can be read back from a class, so the scoreboard can tell which rules a result came from.
 The bench starts new rules just before each ``CTRL.FLUSH`` write, as the control plane does.
@@ -30,6 +33,7 @@ The bench starts new rules just before each ``CTRL.FLUSH`` write, as the control
 The engine model takes a request when its ``eng_req_ready`` is high, which a run holds high or raises in 30% to 50% of cycles, and the flush run holds low for a while.
 It answers every request exactly once, after a delay of 1 to 24 cycles, in any order.
 Answers to requests made before a core reset stay offered through the reset and are taken first after it.
+On demand it also offers answers that the block must drop, with a random class, on tags that have no outstanding request.
 
 The ring master sends register requests to node 9 and, in the cycles it leaves free, foreign flits (requests for other nodes and responses naming any node).
 It checks every cycle of ``ring_out_*`` against the flit that entered two ``ring_clk`` cycles before.
@@ -45,19 +49,23 @@ Class                                                  The engine's answer for t
 Class after a flush                                    A key accepted more than 3 ``ring_clk`` plus 8 ``clk`` periods after the ``FLUSH`` flit has the new generation or a later one
 Hit                                                    ``res_hit`` 1 only when the engine answered that key with that class before, since the last core reset
 Present keys hit                                       After inserts have settled, misses of inserted flows do not exceed ``INSERT_LOSSES``
+Inserted flows always hit                              A flow requested after the last flush ended gets ``res_hit`` 1 on every lookup after inserts have settled, until the next ``FLUSH`` write or core reset (not in ``stash_load``, nor for the 13 keys per slice that ``capacity`` puts on one set of indexes)
+First lookup after a clear                             A flow's first key accepted after a core reset, or more than 3 ``ring_clk`` plus 8 ``clk`` periods after a ``FLUSH`` flit, gets ``res_hit`` 0
+Insert losses                                          ``INSERT_LOSSES`` is 0 in every run but ``stash_load`` and ``capacity``, and in ``capacity`` it equals the engine requests for the shared-index keys minus 12 in each slice
+Reorder buffer intake                                  While hits alone are offered, ``key_ready`` is high whenever at most 60 results are in the reorder buffer (accepted and not yet in the result port), and with ``res_ready`` held low intake stops at exactly 63 results, or 63 or 64 with paired keys
 Lane rules                                             ``res_valid`` is never 2'b10, the bench never drives ``key_valid`` 2'b10
 Held outputs                                           A result or engine request stays offered, unchanged, until it is taken
 Engine rate                                            No request offered in the cycle after a request transfer
 Engine tags and flows                                  Tags of outstanding requests differ, and a flow has one outstanding request unless a flush came in between
 Engine requests per flow                               Exactly one request for each flow in the runs that allow no other outcome
-Intake stops for a flush                               ``key_ready`` low from 3 ``ring_clk`` plus 8 ``clk`` periods after the ``FLUSH`` flit until 250 cycles after it
+Intake stops for a flush                               ``key_ready`` low from 3 ``ring_clk`` plus 8 ``clk`` periods after the ``FLUSH`` flit until 256 cycles after it, the length of the sweep
 Readiness at a core reset                              ``key_ready``, ``eng_rsp_ready``, ``res_valid`` and ``eng_req_valid`` low 1 ps after ``rst_n`` falls and in every cycle of the reset
 Release of a core reset                                No ready high at the first edge, ``eng_rsp_ready`` high from the 5th edge on, ``key_ready`` high by the 300th
 Accesses as a reset ends                               In ``reset_core`` and ``reset_both`` a key is offered in the first cycle after every core reset, and an engine answer after at least one
 Ring pass-through                                      Every flit leaves two cycles later, unchanged unless it is a request for this node, then as its response
 Ring at a ring reset                                   ``ring_out_valid`` low 1 ps after ``ring_rst_n`` falls and while it is low, flits of the first two cycles after release lost, the third served
 Registers                                              ``ID``, ``CTRL`` and unused addresses read their fixed values, ``SCRATCH`` holds what was written and clears on the ring reset, ``STATUS`` bits 31:3 are 0
-Counters                                               At rest, ``LOOKUPS``, ``HITS``, ``ENGINE_REQUESTS``, ``DROPPED_ANSWERS`` and ``FLUSHES`` equal the bench's counts since the last core reset, and ``MISSES`` is ``LOOKUPS`` minus ``HITS``
+Counters                                               At rest, ``LOOKUPS``, ``HITS``, ``ENGINE_REQUESTS``, ``DROPPED_ANSWERS``, ``INSERT_LOSSES`` (where known) and ``FLUSHES`` equal the bench's counts since the last core reset, and ``MISSES`` is ``LOOKUPS`` minus ``HITS``
 Progress                                               A key or a result moves at least once in 5,000 cycles while either is waiting, and every run has a cycle limit
 =====================================================  ==========================================================================================
 
@@ -65,6 +73,7 @@ Runs
 ----
 
 Each run starts with both resets at their minimum length, asserted from time zero, and waits for ``key_ready``.
+``miss_park``, ``stash_load``, ``reset_core`` and ``reset_ring`` use narrow keys, and the other runs wide ones.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +95,7 @@ Each run starts with both resets at their minimum length, asserted from time zer
      - 920 and then 1,000 distinct flows into slice 5, each time followed by every flow again. Reports the load reached and ``INSERT_LOSSES``.
      - 7
    * - ``flush``
-     - Six flushes, each with the engine refusing requests so that the table fills, new misses and hits during the flush, and the engine released 30 to 300 cycles after the ``FLUSH`` flit. All warm flows again at the end.
+     - Six flushes, each with the engine refusing requests so that the table fills, new misses and hits during the flush, and the engine released 30 to 300 cycles after the ``FLUSH`` flit. All warm flows again at the end, twice, so that each misses once and then hits.
      - 3, 13, 15
    * - ``backpressure``
      - Random traffic with ``res_ready`` at 50% and then 20% of cycles, and ``eng_req_ready`` at 50% and then 30%.
@@ -101,11 +110,21 @@ Each run starts with both resets at their minimum length, asserted from time zer
      - Both resets together, three times, in mid-traffic, with ring flits in the first three cycles after release.
      - 2, 10
    * - ``registers``
-     - Register values, foreign flits, counters, a counter read racing a ``SNAPSHOT``, a second ``FLUSH`` while busy (ignored), ``FLUSH`` with ``SNAPSHOT`` in one write, eight answers on free tags, and a long core reset with reads and commands.
+     - Register values, foreign flits, counters, a counter read racing a ``SNAPSHOT``, a second ``FLUSH`` while busy (ignored), ``FLUSH`` with ``SNAPSHOT`` in one write, eight answers on free tags, eight answers on tags whose requests wait behind a low ``eng_req_ready``, and a long core reset with reads and commands.
      - 10, 15
    * - ``flow_burst``
      - One new flow in every cycle on lane 0, once per slice, and one flow on both lanes in every cycle. One engine request per flow.
      - 5
+   * - ``capacity``
+     - In every slice, eight groups of four keys that share their index in every way, then 13 keys on one further set of indexes, which fill four ways and the eight stash entries and lose one entry. Each slice's 13 keys are looked up twice with the engine held, and exactly 12 must hit each time. Then hits with ``res_ready`` at 70% of cycles, and hits with ``res_ready`` held low until intake stops, in pairs and one at a time.
+     - 7
+
+The keys of ``capacity`` that share their indexes differ only by 0xFF in both bytes ``j`` and ``j+8``, for ``j`` from 0 to 4.
+Both bytes of a pair turn by the same amount modulo 8 in every way, and rotation leaves 0xFF unchanged, so the pair cancels in every way index.
+Pairs 1, 2 and 4 keep the slice, and pairs 0 and 3 keep it when taken together, which gives up to 16 keys on one set of indexes in one slice.
+The first group of four is built with 0xFF in byte 6 as well, which complements every index of the 13, and the other groups draw indexes that no other group of the slice uses in that way.
+The bench computes the hashes of the specification and checks every key that it builds.
+Which of the 13 keys is lost depends on the rotating pointer, which the specification leaves open, so only the count of hits is checked.
 
 The figures that the runs print are these.
 
@@ -149,3 +168,33 @@ Not covered
 
 The testbench does not cover scan shift, the ``shift`` mode's reset lengths, counter wrap-around or the epoch register of the later change.
 It reads ``CORE_READY`` as 0 only 6 or more ``ring_clk`` cycles into a core reset, since the interface gives no latency for it, and reads the counters during a core reset only after that point, as the specification's clock-domain crossings section requires.
+
+Scan shift
+----------
+
+The scan shift check runs on a stitched gate netlist of either level.
+``scripts/scan_chains.py`` traces each chain from ``scan_in[i]`` through the ``SI`` pin and ``QN`` output of every scan flop, and through any buffers and inverters between them, to ``scan_out[i]``.
+It fails when a chain branches, loops, stops short or ends at another chain's output.
+It writes the length and polarity of every chain to ``CHAINS.txt`` under ``build/scan/LEVEL``.
+Every stage inverts, because the PDK's scan flop has only an inverted output, so the polarity is the parity of the flops and inverters on the chain.
+
+The testbench ``flc_scan_shift_tb`` then simulates the netlist in four states with zero delay, using the PDK's cell models and the project's SRAM model.
+Cells of every threshold flavour are simulated with the RVT model of the same function, since the PDK has models for RVT only.
+It holds ``scan_en`` at 1 and the other inputs at 0, and runs every clock at the shift period of 10 ns.
+Every chain is first flushed with zeros for the longest chain's length plus 8 cycles, and then takes a random pattern of twice the longest chain's length, all chains at once.
+From the cycle in which the chain's length has been reached, every bit at ``scan_out[i]`` is compared with the bit shifted in that many cycles before, inverted when the chain inverts.
+A mismatch or an unknown bit fails the run.
+
+``make scan-slice`` checks the placed slice and ``make scan-top`` the top's stitched netlist with the slice's netlist read beneath it.
+``make scan-fault`` ties low the scan enable of the flop halfway along slice chain 3 in a copy of the netlist and passes only when the check fails on that chain alone.
+
+=====================  ======  ============  =======  ============================================
+Netlist                Chains  Length        Inverts  Result
+=====================  ======  ============  =======  ============================================
+Slice, placed          7       586 to 592    none     pass, 1,785 to 1,791 bits checked a chain
+Slice, chain 3 fault   7       586 to 592    none     fail, chain 3 has 569 wrong and 706 unknown
+=====================  ======  ============  =======  ============================================
+
+The check covers shifting alone.
+Capture with ``scan_en`` at 0 is not simulated, stuck-at coverage is not measured, and the zero-delay run says nothing about hold time along the chains, which is left to the ``shift`` mode's timing.
+The top has not been checked yet, because its chains are not stitched.

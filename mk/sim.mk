@@ -4,7 +4,7 @@
 SIM_VERILATOR ?= $(if $(SIM_EXE),$(SIM_EXE) verilate,verilator)
 
 SIM_DIR := $(BUILD)/sim
-SIM_TESTS ?= workload miss_park pmt_full stash_load flush backpressure reset_core reset_ring reset_both registers flow_burst
+SIM_TESTS ?= workload miss_park pmt_full stash_load flush backpressure reset_core reset_ring reset_both registers flow_burst capacity
 SIM_SEED ?= 1
 SIM_PERIOD_NS ?= 0.943
 

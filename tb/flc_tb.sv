@@ -189,6 +189,21 @@ module flc_tb;
   int max_latency;
   int results_total;
 
+  // flows that must hit, and flows whose next lookup must miss
+  bit strict_present;
+  longint present_mark [FLOWS];
+  int present_epoch [FLOWS];
+  int present_flushes [FLOWS];
+  bit never_mark [FLOWS];
+  int hit_count [FLOWS];
+  real last_accept_ns [FLOWS];
+  real clear_ns [$];
+  int expected_losses;
+
+  // reorder buffer occupancy while hits alone are offered
+  bit rob_watch;
+  int rob_low_in_use;
+
   // workload window
   bit window_armed;
   bit window_active;
@@ -256,6 +271,19 @@ module flc_tb;
     measure_latency = 0;
     max_latency = 0;
     results_total = 0;
+    strict_present = 1;
+    for (int id = 0; id < FLOWS; id++) begin
+      present_mark[id] = -1;
+      present_epoch[id] = -1;
+      present_flushes[id] = 0;
+      never_mark[id] = 0;
+      hit_count[id] = 0;
+      last_accept_ns[id] = -1.0;
+    end
+    clear_ns.delete();
+    expected_losses = 0;
+    rob_watch = 0;
+    rob_low_in_use = ROB_ENTRIES;
     window_armed = 0;
     window_active = 0;
     window_length = 0;
@@ -343,6 +371,26 @@ module flc_tb;
     end
   endfunction
 
+  // With hits alone, spread so that no slice gets two lookups in a cycle, intake may
+  // stop only when the reorder buffer cannot take two more results. Keys accepted and
+  // not yet retired into the result port count as in use, with two of slack because
+  // key_ready is computed a cycle ahead.
+  task automatic watch_rob();
+    int in_use;
+    if (!judged || !rst_n || $isunknown(res_valid)) begin
+      return;
+    end
+    in_use = expect_id.size() - int'(res_valid[0]) - int'(res_valid[1]);
+    if (key_ready !== 1'b1) begin
+      if (in_use < rob_low_in_use) begin
+        rob_low_in_use = in_use;
+      end
+      if (in_use <= ROB_ENTRIES - 4) begin
+        fail($sformatf("key_ready low with %0d results in the reorder buffer and hits alone offered", in_use));
+      end
+    end
+  endtask
+
   task automatic take_keys();
     if (key_valid == 2'b10) begin
       fail("bench drove key_valid 2'b10");
@@ -376,6 +424,7 @@ module flc_tb;
     logic [15:0] wanted_seq;
     longint accepted_cycle;
     real accepted_ns;
+    bit first_lookup;
     if (expect_id.size() == 0) begin
       fail("result offered with no key outstanding");
       return;
@@ -401,8 +450,27 @@ module flc_tb;
         end
       end
     end
+
+    // the cache is empty for the first lookup of a flow after a core reset or a flush
+    first_lookup = 0;
+    foreach (clear_ns[index]) begin
+      if (clear_ns[index] > last_accept_ns[id] && clear_ns[index] < accepted_ns) begin
+        first_lookup = 1;
+      end
+    end
+    last_accept_ns[id] = accepted_ns;
+    if (first_lookup && hit === 1'b1) begin
+      fail($sformatf("flow %0d hit on its first lookup after a core reset or a flush", id));
+    end
+
+    if (strict_present && hit === 1'b0 && present_mark[id] >= 0 && accepted_cycle > present_mark[id]
+        && present_epoch[id] == engine.epoch && present_flushes[id] == ring.flush_writes) begin
+      fail($sformatf("flow %0d missed, though its answer was inserted and no entry has been lost", id));
+    end
+
     if (hit === 1'b1) begin
       hits_since_reset++;
+      hit_count[id]++;
       if (g >= 0 && !engine.answered_before(id, g, cycle)) begin
         fail($sformatf("hit for flow %0d with a class that the engine had not answered since the core reset", id));
       end
@@ -495,6 +563,9 @@ module flc_tb;
       key_ready_seen = 0;
       last_progress = cycle;
     end
+    if (rob_watch) begin
+      watch_rob();
+    end
     check_readiness();
     take_keys();
     take_results();
@@ -508,7 +579,8 @@ module flc_tb;
     if (!offering && expect_id.size() == 0) begin
       last_progress = cycle;
     end else if (cycle - last_progress > 5000) begin
-      fail("no key taken and no result given for 5000 cycles");
+      fail($sformatf("no key taken and no result given for 5000 cycles (%0d results owed, key_ready %b, %0d answers owed)",
+                     expect_id.size(), key_ready, engine.busy_slots()));
       $display("BENCH FAIL");
       $finish;
     end
@@ -570,6 +642,22 @@ module flc_tb;
   task automatic settle();
     quiesce();
     wait_cycles(500);
+    mark_present();
+  endtask
+
+  // Every flow requested since the last flush ended has been answered and inserted by now.
+  // A flush that a ring reset cut short may still run, so nothing is marked after one.
+  task automatic mark_present();
+    if (ring.flush_open || ring.flush_unknown) begin
+      return;
+    end
+    for (int id = 0; id < FLOWS; id++) begin
+      if (!never_mark[id] && engine.request_epoch[id] == engine.epoch && engine.request_ns[id] > ring.flush_clear_ns) begin
+        present_mark[id] = cycle;
+        present_epoch[id] = engine.epoch;
+        present_flushes[id] = ring.flush_writes;
+      end
+    end
   endtask
 
   function automatic void phase(input string name);
@@ -624,6 +712,9 @@ module flc_tb;
     expect_counter("MISSES", 2, lookups_since_reset - hits_since_reset);
     expect_counter("ENGINE_REQUESTS", 3, engine.requests_since_reset);
     expect_counter("DROPPED_ANSWERS", 4, engine.dropped_since_reset);
+    if (expected_losses >= 0) begin
+      expect_counter("INSERT_LOSSES", 5, expected_losses);
+    end
     expect_counter("FLUSHES", 6, flushes_since_reset);
     $display("counters: lookups %0d hits %0d misses %0d requests %0d dropped %0d losses %0d flushes %0d",
              counter_value[0], counter_value[1], counter_value[2], counter_value[3], counter_value[4],
@@ -680,7 +771,8 @@ module flc_tb;
     flush_generation.push_back(g);
     flush_flit_ns.push_back(flit_ns);
     quiet_from_ns.push_back(flit_ns + intake_stop_ns);
-    quiet_to_ns.push_back(flit_ns + 250.0 * period_ns);
+    quiet_to_ns.push_back(flit_ns + 256.0 * period_ns);
+    clear_ns.push_back(flit_ns + intake_stop_ns);
     flushes_since_reset++;
   endtask
 
@@ -708,6 +800,10 @@ module flc_tb;
     flushes_since_reset = 0;
     quiet_from_ns.delete();
     quiet_to_ns.delete();
+    clear_ns.push_back($realtime);
+    if (expected_losses > 0) begin
+      expected_losses = 0;
+    end
     res_held = 0;
     #0.001;
     if (judged) begin
@@ -807,6 +903,7 @@ module flc_tb;
     real idle_end_ns;
     int id0;
     int id1;
+    wide_keys = 1;
     engine.delay_min = 1;
     engine.delay_max = 24;
     pair_percent = 100;
@@ -961,6 +1058,7 @@ module flc_tb;
   task automatic test_pmt_full();
     int flows [$];
     int fresh [$];
+    wide_keys = 1;
     engine.delay_min = 16;
     engine.delay_max = 24;
     pair_percent = 100;
@@ -998,6 +1096,8 @@ module flc_tb;
   task automatic test_stash_load();
     int flows [$];
     int losses;
+    strict_present = 0;
+    expected_losses = -1;
     engine.delay_min = 1;
     engine.delay_max = 4;
     pair_percent = 50;
@@ -1037,6 +1137,7 @@ module flc_tb;
     int fresh [$];
     real flit_ns;
     int release_cycles [6] = '{30, 70, 110, 160, 220, 300};
+    wide_keys = 1;
     engine.delay_min = 1;
     engine.delay_max = 24;
     pair_percent = 50;
@@ -1077,7 +1178,11 @@ module flc_tb;
       quiesce();
     end
 
-    // everything now answers under the last rules
+    // everything now answers under the last rules, first as misses and then as hits
+    foreach (warm[index]) begin
+      send(warm[index]);
+    end
+    settle();
     foreach (warm[index]) begin
       send(warm[index]);
     end
@@ -1085,6 +1190,7 @@ module flc_tb;
   endtask
 
   task automatic test_backpressure();
+    wide_keys = 1;
     engine.delay_min = 1;
     engine.delay_max = 24;
     engine.ready_percent = 50;
@@ -1252,6 +1358,7 @@ module flc_tb;
     int probe [3];
     logic [31:0] data;
     bit ok;
+    wide_keys = 1;
     engine.delay_min = 16;
     engine.delay_max = 24;
     traffic_new_percent = 30;
@@ -1292,6 +1399,7 @@ module flc_tb;
     bit ok;
     real flit_ns;
     longint ring_mark;
+    wide_keys = 1;
     engine.delay_min = 1;
     engine.delay_max = 24;
     traffic_new_percent = 30;
@@ -1384,9 +1492,28 @@ module flc_tb;
 
     phase("answers on free tags");
     for (int tag = 0; tag < 8; tag++) begin
-      engine.inject_free_answer(tag);
+      engine.inject_answer(tag);
       wait_cycles(1);
     end
+    quiesce();
+
+    // eight new flows take every table entry, and none of their requests is transferred
+    phase("answers on requests not yet transferred");
+    engine.ready_percent = 0;
+    pair_percent = 50;
+    for (int slice = 0; slice < 8; slice++) begin
+      send(new_flow(slice));
+    end
+    wait_cycles(80);
+    if (eng_req_valid !== 1'b1) begin
+      fail("no engine request offered with eight new flows waiting");
+    end
+    for (int tag = 0; tag < 8; tag++) begin
+      engine.inject_answer(tag);
+      wait_cycles(1);
+    end
+    wait_cycles(20);
+    engine.ready_percent = 100;
     quiesce();
     traffic_on = 1;
     wait_cycles(300);
@@ -1450,6 +1577,7 @@ module flc_tb;
     int others [8];
     int flows [$];
     int id;
+    wide_keys = 1;
     engine.delay_min = 1;
     engine.delay_max = 24;
     pair_percent = 100;
@@ -1479,6 +1607,204 @@ module flc_tb;
       quiesce(4000);
       expect_requests(id, 1);
     end
+    check_counters();
+  endtask
+
+  function automatic int sum_hits(input int flows [$]);
+    int total = 0;
+    foreach (flows[index]) begin
+      total += hit_count[flows[index]];
+    end
+    return total;
+  endfunction
+
+  function automatic int sum_requests(input int flows [$]);
+    int total = 0;
+    foreach (flows[index]) begin
+      total += engine.request_count[flows[index]];
+    end
+    return total;
+  endfunction
+
+  // waits until key_ready has stayed low for a while with a key offered
+  task automatic wait_intake_stop();
+    int low = 0;
+    int waited = 0;
+    while (low < 64 && waited < 2000) begin
+      @(posedge clk);
+      low = key_ready === 1'b1 ? 0 : low + 1;
+      waited++;
+    end
+    if (low < 64) begin
+      fail("key_ready did not fall with res_ready held low");
+    end
+  endtask
+
+  task automatic test_capacity();
+    logic [103:0] base;
+    logic [103:0] key;
+    int groups = 8;
+    logic [103:0] group_base;
+    logic [255:0] used [WAYS];
+    bit clash;
+    int draws;
+    int outside [8][$];
+    int same [8][$];
+    int id;
+    int hits;
+    int in_use;
+    wide_keys = 1;
+    engine.delay_min = 1;
+    engine.delay_max = 24;
+
+    // Per slice, 13 keys share one index in every way, and each group of four others shares
+    // an index that no other group uses in that way. The first group sits on the complement
+    // of every index of the 13.
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        used[way] = '0;
+      end
+      for (int group = 0; group <= groups; group++) begin
+        draws = 0;
+        do begin
+          if (group == 1) begin
+            group_base = base ^ {48'd0, 8'hFF, 48'd0};
+          end else begin
+            group_base = {$urandom(), $urandom(), $urandom(), 8'($urandom())};
+            group_base[2:0] = group_base[2:0] ^ slice_of_key(group_base) ^ 3'(slice);
+          end
+          clash = 0;
+          for (int way = 0; way < WAYS; way++) begin
+            clash = clash | used[way][way_index(group_base, way)];
+          end
+          draws++;
+        end while (clash && draws < 100);
+        if (group == 0) begin
+          base = group_base;
+        end
+        if (clash || (group == 1 && way_index(group_base, 0) != ~way_index(base, 0))) begin
+          fail("bench could not build a set of way indexes");
+        end
+        for (int way = 0; way < WAYS; way++) begin
+          used[way][way_index(group_base, way)] = 1'b1;
+        end
+        for (int variant = 0; variant < (group == 0 ? 13 : WAYS); variant++) begin
+          id = new_flow(slice);
+          key = same_index_key(group_base, variant);
+          fixed_key[id] = key;
+          if (group == 0) begin
+            same[slice].push_back(id);
+            never_mark[id] = 1;
+          end else begin
+            outside[slice].push_back(id);
+          end
+          if (slice_of_key(key) != 3'(slice)) begin
+            fail($sformatf("bench built a key for slice %0d that lands in slice %0d", slice, slice_of_key(key)));
+          end
+          for (int way = 0; way < WAYS; way++) begin
+            if (way_index(key, way) != way_index(group_base, way)) begin
+              fail($sformatf("bench built a key with the wrong index in way %0d", way));
+            end
+          end
+        end
+      end
+    end
+
+    phase("groups of four keys on one index in every way");
+    pair_percent = 100;
+    for (int n = 0; n < groups * WAYS; n++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        send(outside[slice][n]);
+      end
+    end
+    settle();
+
+    // four ways and eight stash entries hold twelve of them, so exactly one is lost
+    phase("thirteen keys on one index in every way");
+    for (int n = 0; n < 13; n++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        send(same[slice][n]);
+      end
+    end
+    settle();
+    expected_losses = 0;
+    for (int slice = 0; slice < 8; slice++) begin
+      expected_losses += sum_requests(same[slice]) - (WAYS + STASH_ENTRIES);
+    end
+    if (expected_losses != 8) begin
+      fail($sformatf("%0d engine requests for 104 new flows", expected_losses + 96));
+    end
+    snapshot();
+    expect_counter("INSERT_LOSSES", 5, expected_losses);
+
+    // The engine is held while a slice's keys are looked up, so that the lost key's
+    // new request, if it makes one, cannot be inserted before the last lookup.
+    for (int round = 0; round < 2; round++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        engine.ready_percent = 0;
+        hits = sum_hits(same[slice]);
+        foreach (same[slice][n]) begin
+          send(same[slice][n]);
+        end
+        foreach (outside[slice][n]) begin
+          send(outside[slice][n]);
+        end
+        while (feed.size() > 0 || offering) begin
+          @(posedge clk);
+        end
+        wait_cycles(40);
+        engine.ready_percent = 100;
+        quiesce();
+        hits = sum_hits(same[slice]) - hits;
+        if (hits != WAYS + STASH_ENTRIES) begin
+          fail($sformatf("%0d of 13 keys that share their indexes hit in slice %0d, expected %0d", hits, slice,
+                         WAYS + STASH_ENTRIES));
+        end
+      end
+    end
+    settle();
+    expected_losses = 0;
+    for (int slice = 0; slice < 8; slice++) begin
+      expected_losses += sum_requests(same[slice]) - (WAYS + STASH_ENTRIES);
+    end
+    check_counters();
+
+    // results taken at random at light load, so that single results retire
+    phase("reorder buffer");
+    rob_watch = 1;
+    idle_percent = 40;
+    pair_percent = 50;
+    res_ready_percent = 70;
+    for (int n = 0; n < 1200; n++) begin
+      send(outside[n % 8][$urandom_range(groups * WAYS - 1, 0)]);
+    end
+    wait_results();
+
+    // res_ready held low until intake stops, with paired and then single transfers
+    for (int lanes = 2; lanes > 0; lanes--) begin
+      wait_cycles(8);
+      idle_percent = 0;
+      pair_percent = lanes == 2 ? 100 : 0;
+      res_ready_percent = 0;
+      for (int n = 0; n < 160; n++) begin
+        send(outside[n % 8][$urandom_range(groups * WAYS - 1, 0)]);
+      end
+      wait_intake_stop();
+
+      // the buffer cannot take two more at 63, and a pair taken at 62 fills it
+      in_use = expect_id.size() - int'(res_valid[0]) - int'(res_valid[1]);
+      $display("%0d keys taken %0s with res_ready low, %0d of them in the reorder buffer",
+               expect_id.size(), lanes == 2 ? "in pairs" : "one at a time", in_use);
+      if (in_use != ROB_ENTRIES - 1 && !(lanes == 2 && in_use == ROB_ENTRIES)) begin
+        fail($sformatf("intake stopped with %0d results in the reorder buffer, expected 63%0s", in_use,
+                       lanes == 2 ? " or 64" : ""));
+      end
+      feed.delete();
+      res_ready_percent = 100;
+      wait_results();
+    end
+    rob_watch = 0;
+    $display("fewest results in the reorder buffer while key_ready was low: %0d", rob_low_in_use);
     check_counters();
   endtask
 
@@ -1565,6 +1891,10 @@ module flc_tb;
       "flow_burst": begin
         watchdog_cycles = 15000;
         test_flow_burst();
+      end
+      "capacity": begin
+        watchdog_cycles = 40000;
+        test_capacity();
       end
       default: begin
         fail($sformatf("no run named %s", test_name));

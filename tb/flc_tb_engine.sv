@@ -45,6 +45,8 @@ module flc_tb_engine
   logic [2:0] held_tag;
 
   int request_count [FLOWS];
+  real request_ns [FLOWS];
+  int request_epoch [FLOWS];
   int requests_since_reset;
   int dropped_since_reset;
   int orphans_delivered;
@@ -84,6 +86,8 @@ module flc_tb_engine
     end
     for (int id = 0; id < FLOWS; id++) begin
       request_count[id] = 0;
+      request_ns[id] = 0.0;
+      request_epoch[id] = -1;
       for (int g = 0; g < GENERATIONS; g++) begin
         answered_epoch[id][g] = -1;
         answered_cycle[id][g] = 0;
@@ -136,8 +140,8 @@ module flc_tb_engine
     return 0;
   endfunction
 
-  // an answer on a tag that the block has no request on, given at once
-  task automatic inject_free_answer(input int tag);
+  // an answer that the block must drop, on a free, answered or filled tag or one whose request is still queued
+  task automatic inject_answer(input int tag);
     int slot;
     slot = free_slot();
     slot_busy[slot] = 1;
@@ -187,6 +191,8 @@ module flc_tb_engine
     slot_ns[slot] = $realtime;
     slot_class[slot] = class_of(id, generation);
     request_count[id]++;
+    request_ns[id] = $realtime;
+    request_epoch[id] = epoch;
     requests_since_reset++;
     last_request_cycle = cycle;
   endtask

@@ -4,6 +4,10 @@ package flc_tb_pkg;
   localparam int GENERATIONS = 64;
   localparam logic [11:0] KEY_PREFIX = 12'h0A7;
   localparam logic [31:0] ID_VALUE = 32'h464C4301;
+  localparam int WAYS = 4;
+  localparam int STASH_ENTRIES = 8;
+  localparam int ROB_ENTRIES = 64;
+  localparam logic [7:0] WAY_CONSTANT [5] = '{8'h00, 8'h5A, 8'hA5, 8'hC3, 8'h3C};
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CTRL = 8'h01;
@@ -29,6 +33,11 @@ package flc_tb_pkg;
   int errors;
   longint cycle;
 
+  // key format of the run, and the flow that owns every key made so far
+  bit wide_keys;
+  int key_owner [logic [103:0]];
+  logic [103:0] fixed_key [int];
+
   function automatic void fail(input string message);
     errors++;
     $display("ERROR at %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
@@ -49,7 +58,23 @@ package flc_tb_pkg;
     return key[74:72] ^ key[42:40] ^ key[26:24] ^ key[10:8] ^ key[2:0];
   endfunction
 
-  // the flow number sits in the source address, and key[2:0] puts the flow in slice id % 8
+  function automatic logic [7:0] rotl8(input logic [7:0] value, input int amount);
+    logic [15:0] doubled;
+    doubled = {value, value} << amount;
+    return doubled[15:8];
+  endfunction
+
+  function automatic logic [7:0] way_index(input logic [103:0] key, input int way);
+    logic [7:0] index;
+    index = WAY_CONSTANT[way];
+    for (int j = 0; j < 13; j++) begin
+      index = index ^ rotl8(key[8 * j +: 8], (j * (2 * way + 1) + (j / 8) * (way + 1)) % 8);
+    end
+    return index;
+  endfunction
+
+  // Narrow keys carry the flow number in the source address and hash the other fields.
+  // Wide keys hash all 104 bits. Either way key[2:0] puts the flow in slice id % 8.
   function automatic logic [103:0] make_key(input int id);
     logic [103:0] key;
     logic [31:0] number;
@@ -60,24 +85,62 @@ package flc_tb_pkg;
     destination = mix32(number, 32'h1b873593);
     ports = mix32(number, 32'hcc9e2d51);
     protocol = mix32(number, 32'he6546b64);
-    key[103:72] = {KEY_PREFIX, number[19:0]};
-    key[71:40] = destination;
-    key[39:8] = ports;
-    key[7:0] = {protocol[7:3], 3'b000};
-    key[2:0] = slice_of_key(key) ^ number[2:0];
+    if (fixed_key.exists(id)) begin
+      key = fixed_key[id];
+    end else if (wide_keys) begin
+      key[103:72] = mix32(number, 32'h27d4eb2f);
+      key[71:40] = destination;
+      key[39:8] = ports;
+      key[7:0] = protocol[7:0];
+      key[2:0] = key[2:0] ^ slice_of_key(key) ^ number[2:0];
+    end else begin
+      key[103:72] = {KEY_PREFIX, number[19:0]};
+      key[71:40] = destination;
+      key[39:8] = ports;
+      key[7:0] = {protocol[7:3], 3'b000};
+      key[2:0] = slice_of_key(key) ^ number[2:0];
+    end
+    if (key_owner.exists(key) && key_owner[key] != id) begin
+      fail($sformatf("flows %0d and %0d have the same key", key_owner[key], id));
+    end
+    key_owner[key] = id;
     return key;
   endfunction
 
   function automatic int id_of_key(input logic [103:0] key);
-    int id;
-    if ($isunknown(key) || key[103:92] != KEY_PREFIX) begin
+    if ($isunknown(key) || !key_owner.exists(key)) begin
       return -1;
     end
-    id = int'(key[91:72]);
-    if (id >= FLOWS || make_key(id) != key) begin
-      return -1;
+    return key_owner[key];
+  endfunction
+
+  // Bytes j and j + 8 turn by the same amount modulo 8 in every way, and rotation leaves
+  // 0xFF alone, so 0xFF in both bytes changes no way index. Pairs 1, 2 and 4 keep the slice,
+  // and pairs 0 and 3 keep it when taken together.
+  function automatic logic [103:0] byte_pair(input int j);
+    logic [103:0] mask;
+    mask = '0;
+    mask[8 * j +: 8] = 8'hFF;
+    mask[8 * (j + 8) +: 8] = 8'hFF;
+    return mask;
+  endfunction
+
+  function automatic logic [103:0] same_index_key(input logic [103:0] base, input int variant);
+    logic [103:0] key;
+    key = base;
+    if (variant[0]) begin
+      key = key ^ byte_pair(1);
     end
-    return id;
+    if (variant[1]) begin
+      key = key ^ byte_pair(2);
+    end
+    if (variant[2]) begin
+      key = key ^ byte_pair(4);
+    end
+    if (variant[3]) begin
+      key = key ^ byte_pair(0) ^ byte_pair(3);
+    end
+    return key;
   endfunction
 
   // one class per flow and rules generation, with the generation readable back from it

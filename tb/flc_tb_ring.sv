@@ -28,6 +28,13 @@ module flc_tb_ring
   int edges_since_release;
   logic [31:0] scratch_model;
 
+  // FLUSH writes taken by the node, and the first STATUS read after one that shows it ended
+  int flush_writes;
+  bit flush_open;
+  bit flush_unknown;
+  longint flush_write_edge;
+  real flush_clear_ns;
+
   // the last four flits as the node took them, by edge number modulo 4
   flit_t taken [4];
   bit taken_lost [4];
@@ -52,6 +59,11 @@ module flc_tb_ring
     edges = 0;
     edges_since_release = 0;
     scratch_model = '0;
+    flush_writes = 0;
+    flush_open = 0;
+    flush_unknown = 0;
+    flush_write_edge = 0;
+    flush_clear_ns = 0.0;
     driven_ticket = -1;
     next_ticket = 0;
     queued_flit.delete();
@@ -197,6 +209,11 @@ module flc_tb_ring
       taken_lost[slot] = 1;
     end
     scratch_model = '0;
+
+    // a flush that the core has taken runs on while STATUS no longer shows it
+    if (flush_open) begin
+      flush_unknown = 1;
+    end
     if (judge) begin
       #0.001;
       if (ring_out_valid !== 1'b0) begin
@@ -248,6 +265,11 @@ module flc_tb_ring
         end
       end
     end
+    if (match && !taken[older].write && taken[older].addr == ADDR_STATUS && own_request(taken[older])
+        && flush_open && edges - 2 > flush_write_edge && ring_out_data[0] === 1'b0) begin
+      flush_open = 0;
+      flush_clear_ns = $realtime;
+    end
     if (taken_ticket[older] >= 0) begin
       ticket_done[taken_ticket[older]] = 1;
       ticket_ok[taken_ticket[older]] = match;
@@ -270,6 +292,11 @@ module flc_tb_ring
       if (flit.write) begin
         if (flit.addr == ADDR_SCRATCH) begin
           scratch_model = flit.data;
+        end
+        if (flit.addr == ADDR_CTRL && flit.data[0]) begin
+          flush_writes++;
+          flush_open = 1;
+          flush_write_edge = edges;
         end
       end else begin
         taken_expect[slot] = known_value(flit.addr, known);
