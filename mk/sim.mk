@@ -1,7 +1,7 @@
 # the bench is built once and run once per test, as the sign-off command runs it
 
 # the simulator's own Verilator front end, as tools/tools.mk names it, else plain Verilator
-SIM_VERILATOR ?= $(if $(SIM_EXE),$(SIM_EXE) verilate,verilator)
+SIM_VERILATOR ?= $(if $(SIM_VERILATE),$(SIM_VERILATE),verilator)
 
 SIM_DIR := $(BUILD)/sim
 SIM_TESTS ?= workload miss_park pmt_full stash_load flush backpressure reset_core reset_ring reset_both registers flow_burst capacity
