@@ -1,6 +1,11 @@
 include = "signoff/flc_slice.limits.toml"
 design = "designs/flc_slice.json"
 
+# the power window, the workload's full load unless the idle check asks for its power-save window
+[vars]
+power_from = "load_start_ns"
+power_to = "load_end_ns"
+
 [files]
 synth = "build/flc_slice/synth/flc_slice.v"
 def = "build/flc_slice/final/flc_slice.def"
@@ -54,5 +59,5 @@ reason = "reserved for the epoch of the later change, tied low at the top"
 
 [power]
 workload = "test=workload,seed=1"
-from_ns = "load_start_ns"
-to_ns = "load_end_ns"
+from_ns = "$power_from"
+to_ns = "$power_to"

@@ -2,6 +2,11 @@ include = "signoff/flc_top.limits.toml"
 design = "designs/flc_top.json"
 patience = 4
 
+# the power window, the workload's full load unless the idle check asks for its power-save window
+[vars]
+power_from = "load_start_ns"
+power_to = "load_end_ns"
+
 [files]
 synth = "build/flc_top/synth/flc_top.v"
 def = "build/flc_top/final/flc_top.def"
@@ -52,5 +57,5 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [power]
 workload = "test=workload,seed=1"
-from_ns = "load_start_ns"
-to_ns = "load_end_ns"
+from_ns = "$power_from"
+to_ns = "$power_to"
