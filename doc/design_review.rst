@@ -2,7 +2,7 @@ Design review
 =============
 
 The architecture plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets.
-Rows 1 to 12 are the faults found then, and rows 13 to 16 come from a second reading of the fixed plan.
+Rows 1 to 12 are the faults found then, rows 13 to 16 come from a second reading of the fixed plan, and row 17 was found while the reference model was written.
 Every fix is part of the specification.
 Runs are those of the top-level testbench, and model properties are those of the message model and the pipeline model described in the models document.
 
@@ -49,7 +49,7 @@ Runs are those of the top-level testbench, and model properties are those of the
      - In a nearly full slice two displaced entries evict each other from one slot until the eighth move, and a 3-bit insertion time wraps every eight inserts, so the stash fills and entries are lost while slots are free.
      - medium
      - The victim is never in the way that the moving entry has just left. Ages come from a counter that advances every 128 inserts and are compared modulo 8, with ties broken by a rotating pointer.
-     - Run ``stash_load``, which reports the load reached and the entries lost.
+     - Run ``stash_load``, which reports the load reached and the entries lost. Run ``capacity``, which fills one index set of every slice and requires exactly one loss per slice.
    * - 8
      - In the epoch change, a miss requested under the old rules and answered after the epoch write is stored under the new epoch, an untouched entry matches again after four changes, and old entries in the stash or in flight still hit.
      - high
@@ -95,5 +95,10 @@ Runs are those of the top-level testbench, and model properties are those of the
      - medium
      - Sign-off takes a hardened block's power from its own sign-off run by default, which includes its four SRAMs at 3 mW each and its cells. The top's IR run must report a total current that includes all eight slices.
      - To be confirmed at the first top IR run.
+   * - 17
+     - The way hash as first written turned bytes ``j`` and ``j+8`` of the key by the same amount in every way, so flows whose keys differ by one byte value repeated in both places (a port byte and an address byte moving together) share every index and overflow a slice after twelve of them.
+     - medium
+     - Bytes 8 to 12 are turned one to five places further, so that no two key bytes are turned alike in every way.
+     - Reference model tests of the hash and of displacement chains. Run ``capacity``, which builds its shared-index keys from the fixed hash.
 
 These cases were worked through and held: hits spread over the slices at two per cycle, both lanes on one slice, back-to-back misses of one flow, answers out of order, a lookup that meets a displacement under the snapshot rule, the hit latency of 11 of 16 cycles, the slice outline at 52%, the macro columns and their flips, the die size, the pin counts, the stage timing estimates at SS, idle power, and the cell count of the epoch change.
