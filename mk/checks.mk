@@ -22,3 +22,22 @@ fourstate-fault:
 	else \
 		grep -m 1 'unknown control output' $(FOURSTATE_FAULT)/run.log; echo "the four-state check fails on the faulty copy, as it must"; \
 	fi
+
+# flat timing of the whole hierarchy from the sign-off runs' netlists and parasitics: setup at SS, hold at FF
+FLAT_RUNS = $(BUILD)/signoff
+FLAT_OUT = $(BUILD)/flat_timing
+
+.PHONY: flat-timing
+
+flat-timing:
+	@mkdir -p $(FLAT_OUT)
+	@status=0; \
+	for job in setup:SS:'$(SLICE_SLOW_LIBS)' hold:FF:'$(SLICE_FAST_LIBS)'; do \
+		check=$${job%%:*}; rest=$${job#*:}; corner=$${rest%%:*}; libs=$${rest#*:}; \
+		FLAT_CHECK=$$check FLAT_LIBS="$$libs" FLAT_SDC=constraints/flc_top_func.sdc \
+		FLAT_SLICE_NETLIST=$(FLAT_RUNS)/flc_slice/layout/final.v FLAT_TOP_NETLIST=$(FLAT_RUNS)/flc_top/layout/final.v \
+		FLAT_SLICE_SPEF=$(FLAT_RUNS)/flc_slice/parasitics/$$corner.spef FLAT_TOP_SPEF=$(FLAT_RUNS)/flc_top/parasitics/$$corner.spef \
+			$(PNR_EXE) -threads $(THREADS) -exit flow/common/flat_timing.tcl > $(FLAT_OUT)/$$check.log 2>&1 || status=1; \
+		grep -E '^(FIGURE|PASS|FAIL)' $(FLAT_OUT)/$$check.log || { echo "FAIL flat $$check did not run, see $(FLAT_OUT)/$$check.log"; status=1; }; \
+	done; \
+	exit $$status
