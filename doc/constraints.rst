@@ -11,8 +11,10 @@ Mode          File                                     Period    ``scan_en``
 ``shift``     ``constraints/flc_slice_shift.sdc``      10 ns     free
 ============  =======================================  ========  =================================
 
-The flow reads the functional file.
 ``scan_en`` changes only while the clocks run at the shift period or stand still, so it is held at 0 there and its transitions are timed in ``shift``.
+Up to placement the flow reads the functional file alone.
+From the clock tree on it reads both files as two modes, each at the slow and the fast corner, so that repair also sees the hold paths of ``scan_en``.
+Both files are read again once the tree is built, because the port delays count from its mean clock arrival.
 The scan flop's SI hold check has no condition on SE, so the flow still times and repairs hold on the chains.
 
 Clock and variation
@@ -61,6 +63,7 @@ Outputs carry 10 fF, which is the 50 um of band wire to the first repeater of th
 
 The timing views for the top are written with ``FLC_VIEWS`` set, which leaves out the driving cells.
 The timing model would otherwise count the clock port's driver into every arc.
+They are written from the routed slice with its extracted parasitics, one session for each of the slow, typical and fast corners, because a session with several corners gives every view the slow clock-to-output.
 
 Exceptions
 ----------

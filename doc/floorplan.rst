@@ -11,7 +11,8 @@ Outline
 -------
 
 The core height is set by the macro columns and the pin channel below them.
-Two macros of 84 um stand one above the other with a 0.024 um gap, and a channel of 6.9 um lies below them, which gives 648 rows of 0.27 um (174.96 um).
+Two macros of 84 um stand one above the other 0.072 um apart, and a channel of 6.89 um lies below them, which gives 648 rows of 0.27 um (174.96 um).
+The gap is the M4 spacing for wide metal, because each macro carries an M4 obstruction over its whole area.
 
 The core width follows from the synthesized area at 52% utilization (cells, taps and macros over the core).
 ``scripts/slice_outline.py`` reads the synthesis summary and adds what the layout will add:
@@ -26,7 +27,7 @@ Scan flops                             0.0729 um2 more for each flop (SDFHx1 ove
 Taps                                   one every 25 um in every row, plus the row ends
 =====================================  ===============================================
 
-That is 8594 um2, so the core is 94.5 by 174.96 um and the die 95.58 by 176.58 um.
+That is 8594 um2, so the core is 94.55 by 174.96 um and the die 95.63 by 176.58 um.
 The die has a margin of 0.54 um on three sides and 1.08 um on the south side, where the signal pins stand clear of the supply straps.
 After placement the utilization is 51.4%.
 
@@ -81,7 +82,33 @@ A chain runs up the west half of its strip and down the east half, so both ends 
 SDFH has only QN, so every chain inverts at each stage.
 The slice has no synchronizers, so no first stage needs to be kept out of a chain.
 
+Clock tree
+----------
+
+The tree is built on the placed slice with its skew held to 40 ps and a slew aim of 70 ps at the register pins at SS.
+The SRAM clock pins are taken off the clock net while the tree is built, since the tree builder would otherwise give the four macros a tree of their own, clocked well ahead of the registers.
+Once the tree stands, each macro gets a buffer of its own beside its clock pin, fed from the tree two levels above the nearest leaf that reaches ``clk`` through buffers alone.
+No macro is fed from behind a clock gate, because the SRAMs run on the free clock.
+The saved stage pays for the longer wire to the macro, so the macros are clocked near the registers' mean arrival.
+
+======================================  ==================
+Clock arrival at SS, extracted          ps
+======================================  ==================
+Registers, earliest                     231
+Registers, latest                       312
+SRAM clock pins                         289
+======================================  ==================
+
+The constraints are read again after the tree, so that the port delays count from the mean clock arrival, and setup and hold are then repaired at both corners.
+Each SRAM input needs 50 ps of hold, which the repair meets with delay buffers in front of the pin edges.
+Hold is repaired to 15 ps and setup to 10 ps beyond the constraints, which leaves room for what flat timing at the top adds.
+
 Routing
 -------
 
-Signals and clocks are routed on M2 to M5, and nothing of the slice lies above M5.
+Signals are routed on M2 to M5 and the clock on M4 and M5, and nothing of the slice lies above M5.
+Detailed routing starts only from a global route without overflow whose setup slack at SS is above -25 ps and hold slack at FF above -5 ps.
+Fill and decap cells are placed before detailed routing, so that the router keeps its wires clear of them.
+
+.. image:: images/flc_slice_routed.png
+   :width: 40%

@@ -18,12 +18,19 @@ SLICE_GP_NETLIST = $(SLICE_BUILD)/flc_slice_global_place.v
 SLICE_VIEWS = $(SLICE_BUILD)/views
 SLICE_PICTURE = doc/images/flc_slice_placed.png
 SLICE_SLOW_LIBS = $(SYNTH_CELL_LIBS) $(SLICE_MACRO_LIB)
+SLICE_TYPICAL_LIBS = $(subst _SS_,_TT_,$(SYNTH_CELL_LIBS)) $(SLICE_MACRO_LIB)
 SLICE_FAST_LIBS = $(subst _SS_,_FF_,$(SYNTH_CELL_LIBS)) $(SLICE_MACRO_LIB)
+SLICE_FINAL = $(SLICE_BUILD)/final
+SLICE_FINAL_DEF = $(SLICE_FINAL)/flc_slice.def
+SLICE_FINAL_GDS = $(SLICE_FINAL)/flc_slice.gds
+SLICE_ROUTED_PICTURE = doc/images/flc_slice_routed.png
+
+include tools/slice_layout.mk
 
 SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(SLICE_FLOW)/config.mk) WORK_HOME=$(SLICE_WORK) \
 	FLC_SLICE_NETLIST=$(abspath $(SLICE_NETLIST)) FLC_SLICE_SUMMARY=$(abspath $(SLICE_SUMMARY)) \
-	NUM_CORES=$(THREADS) $(ORFS_TOOLS) \
+	NUM_CORES=$(THREADS) $(ORFS_TOOLS) $(SLICE_PNR_SETTINGS) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 # the synthesized netlist is copied by the flow's first step, which would otherwise run again on every call
 SLICE_ORFS_KEEP = -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
@@ -32,6 +39,9 @@ SLICE_ORFS_KEEP = -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.
 SLICE_FLOORPLAN_INPUTS = $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/macro_place.tcl \
 	$(SLICE_FLOW)/pdn.tcl $(SLICE_FLOW)/pin_access.tcl flow/common/scan_swap.tcl scripts/slice_outline.py
 SLICE_PLACE_INPUTS = flow/common/scan_stitch.tcl
+SLICE_CTS_INPUTS = $(SLICE_FLOW)/route.mk $(SLICE_FLOW)/cts_prepare.tcl $(SLICE_FLOW)/cts_repair.tcl $(SLICE_FLOW)/modes.tcl \
+	$(SLICE_SDC_SHIFT) tools/slice_layout.mk
+SLICE_ROUTE_INPUTS = $(SLICE_FLOW)/fill_rows.tcl
 
 $(SLICE_BUILD)/stamps/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -40,7 +50,7 @@ $(SLICE_BUILD)/stamps/%.sha: FORCE
 
 $(SLICE_BUILD)/stamps/floorplan.sha: $(SLICE_NETLIST)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-views slice-eqcheck slice-early slice-check slice-picture slice-placed-check FORCE
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views slice-eqcheck slice-early slice-check slice-picture slice-placed-check FORCE
 FORCE:
 
 # synthesis
@@ -84,16 +94,74 @@ slice-picture: $(SLICE_PICTURE)
 
 $(SLICE_PICTURE): $(SLICE_PLACED_DEF) $(SLICE_FLOW)/picture.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen SLICE_DEF=$(SLICE_PLACED_DEF) SLICE_PICTURE=$@ \
+	QT_QPA_PLATFORM=offscreen SLICE_DEF=$(SLICE_PLACED_DEF) SLICE_PICTURE=$@ SLICE_PICTURE_RESOLUTION=0.1 \
 		openroad -no_splash -threads $(THREADS) -exit $(SLICE_FLOW)/picture.tcl
 
-# abstract and timing views for the top, one session a corner
-slice-views: $(SLICE_VIEWS)/flc_slice.lef $(SLICE_VIEWS)/flc_slice_slow.lib $(SLICE_VIEWS)/flc_slice_fast.lib
+# clock tree, with the SRAM clock pins moved onto it and timing repaired against it
+slice-cts: $(SLICE_RESULTS)/4_cts.odb $(SLICE_REPORTS)/cts_timing.txt
 
-$(SLICE_VIEWS)/flc_slice.lef $(SLICE_VIEWS)/flc_slice_slow.lib $(SLICE_VIEWS)/flc_slice_fast.lib &: \
-		$(SLICE_RESULTS)/3_place.odb $(SLICE_FLOW)/views.tcl $(SLICE_SDC)
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_BUILD)/stamps/cts.sha
+	$(SLICE_ORFS) do-cts
+
+# global route, judged before detailed routing starts
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb
+	$(SLICE_ORFS) do-grt
+
+# detailed route and fill cells
+# detailed routing starts only from a global route without overflow whose timing is nearly met
+SLICE_GRT_WNS_FLOOR = -25
+SLICE_GRT_HOLD_FLOOR = -5
+
+slice-route: $(SLICE_RESULTS)/5_route.odb
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_BUILD)/stamps/route.sha | $(SLICE_REPORTS)/grt_timing.txt
+	python3 flow/common/judge_global_route.py --log $(SLICE_WORK)/logs/asap7/flc_slice/base/5_1_grt.log \
+		--timing $(SLICE_REPORTS)/grt_timing.txt --wns-floor $(SLICE_GRT_WNS_FLOOR) --hold-floor $(SLICE_GRT_HOLD_FLOOR)
+	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final report, GDS and the files that sign-off reads
+slice-final: $(SLICE_FINAL_DEF) $(SLICE_FINAL_GDS) $(SLICE_REPORTS)/final_timing.txt
+
+$(SLICE_FINAL_DEF) $(SLICE_FINAL_GDS) &: $(SLICE_RESULTS)/5_route.odb
+	$(SLICE_ORFS) do-finish
+	$(SLICE_ORFS) do-gds
+	@mkdir -p $(SLICE_FINAL)
+	cp $(SLICE_RESULTS)/6_final.def $(SLICE_FINAL_DEF)
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_FINAL_GDS)
+
+# timing of each stage, both modes at both corners
+$(SLICE_REPORTS)/cts_timing.txt: SLICE_STAGE = 4_cts.odb placement
+$(SLICE_REPORTS)/cts_timing.txt: $(SLICE_RESULTS)/4_cts.odb
+$(SLICE_REPORTS)/grt_timing.txt: SLICE_STAGE = 5_1_grt.odb global_routing
+$(SLICE_REPORTS)/grt_timing.txt: $(SLICE_RESULTS)/5_1_grt.odb
+$(SLICE_REPORTS)/final_timing.txt: SLICE_STAGE = 6_final.odb $(SLICE_RESULTS)/6_final.spef
+$(SLICE_REPORTS)/final_timing.txt: $(SLICE_FINAL_DEF)
+
+$(SLICE_REPORTS)/cts_timing.txt $(SLICE_REPORTS)/grt_timing.txt $(SLICE_REPORTS)/final_timing.txt: \
+		$(SLICE_FLOW)/report_stage.tcl $(SLICE_SDC) $(SLICE_SDC_SHIFT)
+	@mkdir -p $(@D)
+	SLICE_SLOW_LIBS='$(SLICE_SLOW_LIBS)' SLICE_FAST_LIBS='$(SLICE_FAST_LIBS)' SLICE_SDC=$(SLICE_SDC) SLICE_SDC_SHIFT=$(SLICE_SDC_SHIFT) \
+		SLICE_ODB=$(SLICE_RESULTS)/$(word 1,$(SLICE_STAGE)) SLICE_PARASITICS=$(word 2,$(SLICE_STAGE)) \
+		$(PNR_EXE) -threads $(THREADS) -exit $(SLICE_FLOW)/report_stage.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep -v '^generated-by' $@.log > $@ && rm $@.log
+	grep -E '^(wns|hold|tns)' $@
+
+# picture of the routed slice, about 900 pixels tall
+slice-picture: $(SLICE_ROUTED_PICTURE)
+
+$(SLICE_ROUTED_PICTURE): $(SLICE_FINAL_DEF) $(SLICE_FLOW)/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen SLICE_DEF=$(SLICE_FINAL_DEF) SLICE_PICTURE=$@ SLICE_PICTURE_RESOLUTION=0.2 \
+		openroad -no_splash -threads $(THREADS) -exit $(SLICE_FLOW)/picture.tcl
+
+# abstract and timing views for the top from the routed slice, one session a corner
+slice-views: $(SLICE_VIEWS)/flc_slice.lef $(SLICE_VIEWS)/flc_slice_slow.lib $(SLICE_VIEWS)/flc_slice_typical.lib \
+	$(SLICE_VIEWS)/flc_slice_fast.lib
+
+$(SLICE_VIEWS)/flc_slice.lef $(SLICE_VIEWS)/flc_slice_slow.lib $(SLICE_VIEWS)/flc_slice_typical.lib \
+		$(SLICE_VIEWS)/flc_slice_fast.lib &: $(SLICE_FINAL_DEF) $(SLICE_FLOW)/views.tcl $(SLICE_SDC)
 	@mkdir -p $(SLICE_VIEWS)
-	for view in slow:'$(SLICE_SLOW_LIBS)' fast:'$(SLICE_FAST_LIBS)'; do \
+	for view in slow:'$(SLICE_SLOW_LIBS)' typical:'$(SLICE_TYPICAL_LIBS)' fast:'$(SLICE_FAST_LIBS)'; do \
 		corner=$${view%%:*}; libs=$${view#*:}; \
 		FLC_VIEWS=1 SLICE_CORNER=$$corner SLICE_LIBS="$$libs" SLICE_RESULTS=$(SLICE_RESULTS) SLICE_SDC=$(SLICE_SDC) \
 			SLICE_VIEWS=$(SLICE_VIEWS) $(PNR_EXE) -threads $(THREADS) -exit $(SLICE_FLOW)/views.tcl \

@@ -8,3 +8,8 @@ slice_place_seven_chains,flc_slice,place,39.6,0.0,15.0,,,8495,17026,seven chains
 top_place_scan_en_in_shift,flc_top,place,0.00,0.00,,,,,45609,scan_en held at 0 in func and timed in shift; -113.35 ps WNS on trial global routes (reorder buffer head to res_class)
 top_place_rob_onehot_window,flc_top,place,0.00,0.00,24.73,,,,,one-hot reorder buffer head and a four-entry retire window; -83.84 ps WNS on trial global routes (head select into the window)
 top_place_rob_bank_window,flc_top,place,0.00,0.00,24.56,,,,47552,retire window by bank; insert register and ingress credit check from registers; 0.00 ps WNS on trial global routes (worst +11.40 ps into u_slice_7 req_key)
+slice_cts_macros_on_leaf,flc_slice,cts,12.8,0.0,11.2,,,,,SRAM clock pins on the nearest leaf net; macros clocked 240 ps after the registers; 2680 hold buffers and 64 slew misses
+slice_cts_macro_buffers,flc_slice,cts,40.9,0.0,15.0,,,8661,,own clock buffer per SRAM two levels above the nearest leaf; 1359 hold buffers
+slice_route_macro_gap,flc_slice,route,67.5,0.0,15.1,0,2,,,two M4 spacing markers between the stacked SRAMs 0.024 um apart; slack at global route
+slice_signoff_func_only,flc_slice,final,92.0,0.0,-28.1,0,0,8733,19137,SRAMs 0.072 um apart; sign-off fails shift hold and the port buffer on scan_en
+slice_signoff_both_modes,flc_slice,final,77.0,0.0,12.2,0,0,8741,19235,both modes in the repairs and a port buffer on scan_en; SIGNOFF OPEN with mutants alone pending

@@ -48,3 +48,6 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+
+# clock tree, routing and finish
+include $(FLC_SLICE_FLOW)/route.mk

@@ -21,11 +21,12 @@ set height [$master getHeight]
 
 # track grid of the pins
 # every pin sits on an M4 track, so the lower macro's origin is a multiple of the M4 pitch and
-# the flipped upper macro's is offset by half a pitch
+# the flipped upper macro's is offset by half a pitch; the two stand 0.072 um apart, because both
+# carry an M4 obstruction over their whole area and wide M4 needs that spacing
 set track [expr {round(0.048 * $dbu)}]
 set upper_y [expr {[$core yMax] - $height}]
 set upper_y [expr {$upper_y - (($upper_y - $track / 2) % $track)}]
-set lower_y [expr {$upper_y - $height - $track / 2}]
+set lower_y [expr {$upper_y - $height - 3 * $track / 2}]
 set west_x [$core xMin]
 set east_x [expr {[$core xMax] - $width}]
 

@@ -6,4 +6,4 @@ foreach vt {L R SL} {
 read_lef $platform/fakeram_256x128.lef
 read_def $::env(SLICE_DEF)
 
-save_image -resolution 0.1 $::env(SLICE_PICTURE)
+save_image -resolution $::env(SLICE_PICTURE_RESOLUTION) $::env(SLICE_PICTURE)

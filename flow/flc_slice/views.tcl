@@ -1,10 +1,11 @@
 foreach library $::env(SLICE_LIBS) {
     read_liberty $library
 }
-read_db $::env(SLICE_RESULTS)/3_place.odb
+read_db $::env(SLICE_RESULTS)/6_final.odb
+read_spef $::env(SLICE_RESULTS)/6_final.spef
+set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 # the model would count the clock's source latency into every arc
 set_clock_latency -source 0 [all_clocks]

@@ -1,0 +1,15 @@
+# clock tree
+# timing is repaired in the hook after the tree, once the port delays can count from the mean clock arrival
+export PRE_CTS_TCL = $(FLC_SLICE_FLOW)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLC_SLICE_FLOW)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLC_SLICE_SDC = $(SDC_FILE)
+export FLC_SLICE_SHIFT_SDC = $(FLC_ROOT)/constraints/flc_slice_shift.sdc
+export FLC_SLICE_FLOW := $(FLC_SLICE_FLOW)
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# global and detailed routing, signals and clock on M2 to M5
+export PRE_GLOBAL_ROUTE_TCL = $(FLC_SLICE_FLOW)/modes.tcl
+export MIN_CLK_ROUTING_LAYER = M4
+export PRE_DETAIL_ROUTE_TCL = $(FLC_SLICE_FLOW)/fill_rows.tcl

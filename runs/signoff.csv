@@ -1,0 +1,23 @@
+name,figure,value
+flc_slice,bench_cycles,6088
+flc_slice,bench_hit_latency_cycles,11
+flc_slice,bench_idle_end_ns,5228.46
+flc_slice,bench_idle_start_ns,4285.46
+flc_slice,bench_insert_losses,34
+flc_slice,bench_load_end_ns,4093.09
+flc_slice,bench_load_start_ns,2208.03
+flc_slice,bench_lookups_per_cycle,2
+flc_slice,bench_slice_entries,966
+flc_slice,bench_slice_load_pct,94.3
+flc_slice,cell_area_um2,3066.26
+flc_slice,core_area_um2,16543.2
+flc_slice,die_area_um2,16887.1
+flc_slice,excepted_endpoints,0
+flc_slice,exceptions,1
+flc_slice,hold_slack_ns,0.01218
+flc_slice,period_ns,0.943
+flc_slice,power_mw,27.2926
+flc_slice,setup_slack_ns,0.077023
+flc_slice,synth_cells,15249
+flc_slice,timed_endpoints,22110
+flc_slice,wire_length_um,207226
