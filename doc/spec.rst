@@ -130,6 +130,7 @@ Age is the modular distance ``(counter - age) mod 8`` from the slice's 3-bit age
 Ties go to the first candidate way at or after a rotating pointer that advances on every move.
 The starting insert writes age equal to the counter and spare bits 0, and a move keeps the word as it was.
 The age counter counts inserts of new entries, not updates in place.
+The rotating pointer, the age counter and its count of inserts start at 0 when the slice leaves reset, and a sweep keeps them.
 ``done_valid`` is pulsed with the tag in the cycle after the insert's last SRAM write.
 An insert step waits while lookups take the SRAMs, but after 16 cycles of waiting it takes the next cycle and the request port waits instead.
 

@@ -49,9 +49,12 @@ Class                                                  The engine's answer for t
 Class after a flush                                    A key accepted more than 3 ``ring_clk`` plus 8 ``clk`` periods after the ``FLUSH`` flit has the new generation or a later one
 Hit                                                    ``res_hit`` 1 only when the engine answered that key with that class before, since the last core reset
 Present keys hit                                       After inserts have settled, misses of inserted flows do not exceed ``INSERT_LOSSES``
-Inserted flows always hit                              A flow requested after the last flush ended gets ``res_hit`` 1 on every lookup after inserts have settled, until the next ``FLUSH`` write or core reset (not in ``stash_load``, nor for the 13 keys per slice that ``capacity`` puts on one set of indexes)
+Inserted flows always hit                              A flow requested after the last flush ended gets ``res_hit`` 1 on every lookup after inserts have settled, until the next ``FLUSH`` write or core reset (not in ``stash_load``, nor for the 13 keys and the five probe keys per slice of ``capacity``)
+Insert under lookups                                   In ``flow_burst``, no key of a flow accepted more than 48 cycles after the transfer of the flow's answer misses, with a lookup to its slice in every cycle
+Losses by the insert rules                             In ``capacity``, the shared-index and probe keys that miss are exactly those that the insert rules, applied in the bench's order of inserts, have dropped
+Update in place                                        In ``capacity``, after two keys have been updated in the stash, every hit carries the class of the flow's last answer
 First lookup after a clear                             A flow's first key accepted after a core reset, or more than 3 ``ring_clk`` plus 8 ``clk`` periods after a ``FLUSH`` flit, gets ``res_hit`` 0
-Insert losses                                          ``INSERT_LOSSES`` is 0 in every run but ``stash_load`` and ``capacity``, and in ``capacity`` it equals the engine requests for the shared-index keys minus 12 in each slice
+Insert losses                                          ``INSERT_LOSSES`` is 0 in every run but ``stash_load`` and ``capacity``, and in ``capacity`` it equals the count of the insert rules, which is also the engine requests for the shared-index and probe keys less the 16 entries that they keep in each slice and the two updates
 Reorder buffer intake                                  While hits alone are offered, ``key_ready`` is high whenever at most 60 results are in the reorder buffer (accepted and not yet in the result port), and with ``res_ready`` held low intake stops at exactly 63 results, or 63 or 64 with paired keys
 Lane rules                                             ``res_valid`` is never 2'b10, the bench never drives ``key_valid`` 2'b10
 Held outputs                                           A result or engine request stays offered, unchanged, until it is taken
@@ -113,10 +116,10 @@ Each run starts with both resets at their minimum length, asserted from time zer
      - Register values, foreign flits, counters, a counter read racing a ``SNAPSHOT``, a second ``FLUSH`` while busy (ignored), ``FLUSH`` with ``SNAPSHOT`` in one write, eight answers on free tags, eight answers on tags whose requests wait behind a low ``eng_req_ready``, and a long core reset with reads and commands.
      - 10, 15
    * - ``flow_burst``
-     - One new flow in every cycle on lane 0, once per slice, and one flow on both lanes in every cycle. One engine request per flow.
+     - One new flow in every cycle on lane 0, once per slice, and one flow on both lanes in every cycle. Then, once per slice, a lookup to the slice in every cycle, mostly of a warm flow, while a new flow's answer is inserted after a delay of one cycle. One engine request per flow, and no miss later than the insert bound.
      - 5
    * - ``capacity``
-     - In every slice, eight groups of four keys that share their index in every way, then 13 keys on one further set of indexes, which fill four ways and the eight stash entries and lose one entry. Each slice's 13 keys are looked up twice with the engine held, and exactly 12 must hit each time. Then hits with ``res_ready`` at 70% of cycles, and hits with ``res_ready`` held low until intake stops, in pairs and one at a time.
+     - In every slice, eight groups of four keys that share their index in every way and the first four probe keys, then 13 keys on one further set of indexes, which fill four ways and the eight stash entries and lose one entry, with two keys updated in the stash of slice 0. Then the fifth probe key, which drops a probe key. Each slice's 13 keys and probe keys are looked up twice with the engine held, exactly 12 of the 13 must hit each time, and the keys that miss must be the ones that the insert rules drop. Then hits with ``res_ready`` at 70% of cycles, and hits with ``res_ready`` held low until intake stops, in pairs and one at a time.
      - 7
 
 The keys of ``capacity`` that share their indexes differ only by 0xFF in both bytes ``j`` and ``j+8``, for ``j`` from 0 to 4.
@@ -124,7 +127,27 @@ Both bytes of a pair turn by the same amount modulo 8 in every way, and rotation
 Pairs 1, 2 and 4 keep the slice, and pairs 0 and 3 keep it when taken together, which gives up to 16 keys on one set of indexes in one slice.
 The first group of four is built with 0xFF in byte 6 as well, which complements every index of the 13, and the other groups draw indexes that no other group of the slice uses in that way.
 The bench computes the hashes of the specification and checks every key that it builds.
-Which of the 13 keys is lost depends on the rotating pointer, which the specification leaves open, so only the count of hits is checked.
+The probe is a ninth group of five keys on indexes of its own, which the later phases leave alone.
+
+The keys of ``capacity`` are sent in steps, and every step's inserts end before the next step starts, so the order of inserts in each slice is known.
+A step gives a slice one of the 13 keys, or one key of each group, and keys of different groups never meet.
+The bench applies the insert rules of the specification to its own copy of every slice's ways and stash in that order, starting from 0 for the rotating pointer and the age counter, and so knows which keys are dropped.
+While every age is equal, which of the 13 keys is lost depends only on the order of inserts.
+The rotating pointer shows in the probe.
+Its first four keys are placed in ways 0 to 3, and with the stash full the fifth moves eight times within the group and drops the key in the way two after the pointer.
+
+In slice 0 the seventh and eighth of the 13 keys are updated in place while they sit in the last two stash slots.
+Their requests are answered after 24 cycles while the engine takes no other request, and six more new flows of slice 0 fill the table.
+A seventh new flow then waits at the head of the table, and a second lookup of each key, made before the key's first insert, waits behind it.
+When the first key's entry is filled, the waiting miss takes it, and each late miss takes the next entry to fill and requests its key again under new rules.
+Four more of the 13 keys are inserted in between and push both keys into the stash.
+Every later hit of the two keys must carry the class of the new rules, and a second copy of a key would raise ``INSERT_LOSSES`` above the count of the rules.
+
+The bound of 48 cycles in ``flow_burst`` comes from the insert engine's steps.
+An insert into a free way has two SRAM steps, the read and the write, with two cycles between them for the decision.
+With a lookup to the slice in every cycle, each step waits 16 cycles and takes the 17th, so the write lands at most 2 x 17 + 2 = 36 cycles after the insert starts.
+The answer reaches the insert engine in 6 cycles (the answer port register, the table, the insert register, the slice's port register, its insert queue and the engine's start), which gives 42 cycles, and 5 more are allowed for register stages that placement may add on the band.
+A lookup reads the SRAMs 4 cycles after its key transfer, so every key accepted more than 48 cycles after the answer reads them after the write.
 
 The figures that the runs print are these.
 
@@ -168,6 +191,8 @@ Not covered
 
 The testbench does not cover scan shift, the ``shift`` mode's reset lengths, counter wrap-around or the epoch register of the later change.
 It reads ``CORE_READY`` as 0 only 6 or more ``ring_clk`` cycles into a core reset, since the interface gives no latency for it, and reads the counters during a core reset only after that point, as the specification's clock-domain crossings section requires.
+The lookup terms of a slice's ``ctl_busy`` (a request in its port register, a request transfer, a response in its queue) have no effect at the top's ports, so no run can check them.
+The top keeps the slice's clock gate open while it counts a lookup outstanding in the slice, and it reads ``ctl_busy`` only while intake is stopped and no lookup is in any slice, after a reset or a flush.
 
 Scan shift
 ----------

@@ -196,6 +196,10 @@ module flc_tb;
   int present_flushes [FLOWS];
   bit never_mark [FLOWS];
   int hit_count [FLOWS];
+  int miss_count [FLOWS];
+  bit bounded [FLOWS];
+  int insert_bound;
+  int latest_after;
   real last_accept_ns [FLOWS];
   real clear_ns [$];
   int expected_losses;
@@ -278,10 +282,14 @@ module flc_tb;
       present_flushes[id] = 0;
       never_mark[id] = 0;
       hit_count[id] = 0;
+      miss_count[id] = 0;
+      bounded[id] = 0;
       last_accept_ns[id] = -1.0;
     end
     clear_ns.delete();
     expected_losses = 0;
+    insert_bound = 0;
+    latest_after = -1;
     rob_watch = 0;
     rob_low_in_use = ROB_ENTRIES;
     window_armed = 0;
@@ -468,6 +476,11 @@ module flc_tb;
       fail($sformatf("flow %0d missed, though its answer was inserted and no entry has been lost", id));
     end
 
+    if (hit === 1'b1 && latest_after >= 0 && accepted_cycle > latest_after && g != engine.last_generation[id]) begin
+      fail($sformatf("hit for flow %0d carries the class of rules %0d, its last answer was under rules %0d", id, g,
+                     engine.last_generation[id]));
+    end
+
     if (hit === 1'b1) begin
       hits_since_reset++;
       hit_count[id]++;
@@ -476,6 +489,11 @@ module flc_tb;
       end
     end else if (hit === 1'b0) begin
       phase_misses++;
+      miss_count[id]++;
+      if (bounded[id] && engine.last_answer_cycle[id] >= 0 && accepted_cycle > engine.last_answer_cycle[id] + insert_bound) begin
+        fail($sformatf("flow %0d accepted %0d cycles after its answer missed, more than the %0d that an insert may take",
+                       id, accepted_cycle - engine.last_answer_cycle[id], insert_bound));
+      end
       if (report_misses && phase_misses <= 10) begin
         $display("flow %0d accepted in cycle %0d missed", id, accepted_cycle);
       end
@@ -1588,9 +1606,11 @@ module flc_tb;
     quiesce();
 
     // a packet of the flow in every cycle, lane 1 on another slice
+    insert_bound = INSERT_BOUND;
     for (int slice = 0; slice < 8; slice++) begin
       id = new_flow(slice);
       flows.push_back(id);
+      bounded[id] = 1;
       for (int n = 0; n < 64; n++) begin
         send(id);
         send(others[(slice + 1 + n % 7) % 8]);
@@ -1598,6 +1618,23 @@ module flc_tb;
       quiesce(4000);
       expect_requests(id, 1);
     end
+
+    // A lookup in every cycle to the slice, mostly of another flow, so that the insert's
+    // steps wait for their turn and then take the SRAMs from lookups of other keys. The
+    // answer comes at once, so that no packet parks and the reorder buffer keeps taking keys.
+    engine.fixed_delay = 1;
+    for (int slice = 0; slice < 8; slice++) begin
+      id = new_flow(slice);
+      flows.push_back(id);
+      bounded[id] = 1;
+      for (int n = 0; n < 140; n++) begin
+        send(n == 0 || (n >= 100 && n % 4 == 0) ? id : others[slice]);
+        send(others[(slice + 1 + n % 7) % 8]);
+      end
+      quiesce(4000);
+      expect_requests(id, 1);
+    end
+    engine.fixed_delay = 0;
 
     // the flow on both lanes in every cycle
     for (int round = 0; round < 2; round++) begin
@@ -1640,6 +1677,98 @@ module flc_tb;
     end
   endtask
 
+  // a step's inserts end before the next step starts, so that the model takes them in each slice's order
+  task automatic insert_step(input int ids [$]);
+    foreach (ids[n]) begin
+      send(ids[n]);
+    end
+    quiesce();
+    wait_cycles(40);
+    foreach (ids[n]) begin
+      void'(model_insert(ids[n] % 8, ids[n]));
+    end
+  endtask
+
+  // Each key's late miss reaches the table after the key's entry has been taken by another
+  // flow, so the key is requested again, and the answer under newer rules must update it in
+  // place. The four movers are inserted in between and push the keys into the last stash slots.
+  task automatic update_in_stash(input int keys [$], input int movers [$]);
+    int others [$];
+    int waited;
+    bit asked;
+    engine.fixed_delay = 24;
+    pair_percent = 0;
+    foreach (keys[n]) begin
+      send(keys[n]);
+    end
+    foreach (keys[n]) begin
+      while (engine.request_count[keys[n]] == 0) begin
+        @(posedge clk);
+      end
+    end
+    engine.ready_percent = 0;
+
+    // the table fills with requests that the engine does not take, one more miss waits at its head and the late misses behind it
+    foreach (movers[n]) begin
+      send(movers[n]);
+    end
+    for (int n = keys.size() + movers.size(); n <= 8; n++) begin
+      others.push_back(new_flow(0));
+      send(others[others.size() - 1]);
+    end
+    foreach (keys[n]) begin
+      send(keys[n]);
+    end
+    foreach (keys[n]) begin
+      while (engine.last_answer_cycle[keys[n]] < 0) begin
+        @(posedge clk);
+      end
+    end
+    wait_cycles(150);
+
+    // the waiting miss takes the first key's filled entry, and each late miss the next one to fill
+    new_rules();
+    engine.ready_percent = 100;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      asked = 1;
+      foreach (keys[n]) begin
+        asked = asked && engine.request_count[keys[n]] == 2;
+      end
+    end while (!asked && waited < 800);
+    quiesce();
+    wait_cycles(200);
+    engine.fixed_delay = 0;
+    pair_percent = 100;
+
+    foreach (keys[n]) begin
+      expect_requests(keys[n], 2);
+      void'(model_insert(0, keys[n]));
+    end
+    foreach (movers[n]) begin
+      void'(model_insert(0, movers[n]));
+    end
+    foreach (others[n]) begin
+      void'(model_insert(0, others[n]));
+    end
+    foreach (keys[n]) begin
+      if (model_stash[0].size() != STASH_ENTRIES || model_stash[0][STASH_ENTRIES - keys.size() + n] != keys[n]) begin
+        fail($sformatf("flow %0d is not in stash slot %0d of slice 0 by the insert rules", keys[n],
+                       STASH_ENTRIES - keys.size() + n));
+      end
+    end
+  endtask
+
+  function automatic int model_loss_total();
+    int total = 0;
+    for (int slice = 0; slice < 8; slice++) begin
+      total += model_losses[slice];
+    end
+    return total;
+  endfunction
+
   task automatic test_capacity();
     logic [103:0] base;
     logic [103:0] key;
@@ -1650,21 +1779,27 @@ module flc_tb;
     int draws;
     int outside [8][$];
     int same [8][$];
+    int probe [8][$];
+    int tracked [$];
+    int misses_before [FLOWS];
+    int ids [$];
+    int lost [$];
     int id;
     int hits;
     int in_use;
     wide_keys = 1;
     engine.delay_min = 1;
     engine.delay_max = 24;
+    model_clear();
 
     // Per slice, 13 keys share one index in every way, and each group of four others shares
     // an index that no other group uses in that way. The first group sits on the complement
-    // of every index of the 13.
+    // of every index of the 13. A last group of five, the probe, is kept out of the later phases.
     for (int slice = 0; slice < 8; slice++) begin
       for (int way = 0; way < WAYS; way++) begin
         used[way] = '0;
       end
-      for (int group = 0; group <= groups; group++) begin
+      for (int group = 0; group <= groups + 1; group++) begin
         draws = 0;
         do begin
           if (group == 1) begin
@@ -1672,6 +1807,12 @@ module flc_tb;
           end else begin
             group_base = {$urandom(), $urandom(), $urandom(), 8'($urandom())};
             group_base[2:0] = group_base[2:0] ^ slice_of_key(group_base) ^ 3'(slice);
+          end
+
+          // the seventh and eighth of the 13, which are updated in the stash, then have ones in bit 39, and the eighth in bit 71
+          if (group == 0) begin
+            group_base[39] = 1'b0;
+            group_base[71] = 1'b1;
           end
           clash = 0;
           for (int way = 0; way < WAYS; way++) begin
@@ -1688,12 +1829,15 @@ module flc_tb;
         for (int way = 0; way < WAYS; way++) begin
           used[way][way_index(group_base, way)] = 1'b1;
         end
-        for (int variant = 0; variant < (group == 0 ? 13 : WAYS); variant++) begin
+        for (int variant = 0; variant < (group == 0 ? 13 : (group > groups ? WAYS + 1 : WAYS)); variant++) begin
           id = new_flow(slice);
           key = same_index_key(group_base, variant);
           fixed_key[id] = key;
           if (group == 0) begin
             same[slice].push_back(id);
+            never_mark[id] = 1;
+          end else if (group > groups) begin
+            probe[slice].push_back(id);
             never_mark[id] = 1;
           end else begin
             outside[slice].push_back(id);
@@ -1710,41 +1854,72 @@ module flc_tb;
       end
     end
 
+    // the n-th key of every group goes to way n
     phase("groups of four keys on one index in every way");
     pair_percent = 100;
-    for (int n = 0; n < groups * WAYS; n++) begin
+    for (int variant = 0; variant < WAYS; variant++) begin
+      ids.delete();
       for (int slice = 0; slice < 8; slice++) begin
-        send(outside[slice][n]);
+        for (int group = 0; group < groups; group++) begin
+          ids.push_back(outside[slice][group * WAYS + variant]);
+        end
+        ids.push_back(probe[slice][variant]);
       end
+      insert_step(ids);
     end
-    settle();
 
-    // four ways and eight stash entries hold twelve of them, so exactly one is lost
+    // Four ways and eight stash entries hold twelve of them, so exactly one is lost. Which
+    // one depends only on the order of inserts while every age is equal.
     phase("thirteen keys on one index in every way");
     for (int n = 0; n < 13; n++) begin
-      for (int slice = 0; slice < 8; slice++) begin
-        send(same[slice][n]);
+      if (n == STASH_ENTRIES + WAYS) begin
+        update_in_stash(same[0][6:7], same[0][8:11]);
       end
+      ids.delete();
+      for (int slice = 0; slice < 8; slice++) begin
+        if (slice > 0 || n < 6 || n >= STASH_ENTRIES + WAYS) begin
+          ids.push_back(same[slice][n]);
+        end
+      end
+      insert_step(ids);
     end
-    settle();
-    expected_losses = 0;
+    mark_present();
+    latest_after = cycle;
+
+    // two requests of slice 0 were updates in place
+    expected_losses = -2;
     for (int slice = 0; slice < 8; slice++) begin
       expected_losses += sum_requests(same[slice]) - (WAYS + STASH_ENTRIES);
     end
-    if (expected_losses != 8) begin
-      fail($sformatf("%0d engine requests for 104 new flows", expected_losses + 96));
+    if (expected_losses != 8 || model_loss_total() != 8) begin
+      fail($sformatf("%0d engine requests for 104 new flows, and %0d losses by the insert rules", expected_losses + 98,
+                     model_loss_total()));
     end
+
+    // With the stash full, the fifth probe key moves eight times within its group and drops
+    // the key in the way two after the rotating pointer.
+    phase("fifth key on the indexes of a group");
+    ids.delete();
+    for (int slice = 0; slice < 8; slice++) begin
+      ids.push_back(probe[slice][WAYS]);
+    end
+    insert_step(ids);
+    expected_losses = model_loss_total();
     snapshot();
     expect_counter("INSERT_LOSSES", 5, expected_losses);
 
-    // The engine is held while a slice's keys are looked up, so that the lost key's
-    // new request, if it makes one, cannot be inserted before the last lookup.
+    // The engine is held while a slice's keys are looked up, so that a lost key's new
+    // request cannot be inserted before the last lookup. Exactly the keys that the model
+    // has lost must miss. Their inserts then run one in each group, and those two commute,
+    // since each moves eight times within its own indexes.
     for (int round = 0; round < 2; round++) begin
       for (int slice = 0; slice < 8; slice++) begin
         engine.ready_percent = 0;
         hits = sum_hits(same[slice]);
-        foreach (same[slice][n]) begin
-          send(same[slice][n]);
+        tracked = {same[slice], probe[slice]};
+        foreach (tracked[n]) begin
+          misses_before[tracked[n]] = miss_count[tracked[n]];
+          send(tracked[n]);
         end
         foreach (outside[slice][n]) begin
           send(outside[slice][n]);
@@ -1760,12 +1935,35 @@ module flc_tb;
           fail($sformatf("%0d of 13 keys that share their indexes hit in slice %0d, expected %0d", hits, slice,
                          WAYS + STASH_ENTRIES));
         end
+        lost.delete();
+        foreach (tracked[n]) begin
+          if (!model_holds(slice, tracked[n])) begin
+            lost.push_back(tracked[n]);
+          end
+          if ((miss_count[tracked[n]] != misses_before[tracked[n]]) == model_holds(slice, tracked[n])) begin
+            fail($sformatf("flow %0d in slice %0d %0s, but the insert rules %0s it", tracked[n], slice,
+                           miss_count[tracked[n]] != misses_before[tracked[n]] ? "missed" : "hit",
+                           model_holds(slice, tracked[n]) ? "keep" : "have lost"));
+          end
+        end
+        if (slice == 0) begin
+          $display("slice 0, round %0d: the insert rules have dropped %0d of the tracked flows", round, lost.size());
+        end
+        foreach (lost[n]) begin
+          void'(model_insert(slice, lost[n]));
+        end
       end
     end
     settle();
-    expected_losses = 0;
+
+    // the 13 keys keep twelve entries and the probe four, and every other request but the updates lost one
+    expected_losses = -2;
     for (int slice = 0; slice < 8; slice++) begin
-      expected_losses += sum_requests(same[slice]) - (WAYS + STASH_ENTRIES);
+      expected_losses += sum_requests(same[slice]) + sum_requests(probe[slice]) - (2 * WAYS + STASH_ENTRIES);
+    end
+    if (expected_losses != model_loss_total()) begin
+      fail($sformatf("%0d insert losses by the engine requests, %0d by the insert rules", expected_losses,
+                     model_loss_total()));
     end
     check_counters();
 

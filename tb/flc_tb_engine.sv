@@ -52,6 +52,8 @@ module flc_tb_engine
   int orphans_delivered;
   int answered_epoch [FLOWS][GENERATIONS];
   longint answered_cycle [FLOWS][GENERATIONS];
+  longint last_answer_cycle [FLOWS];
+  int last_generation [FLOWS];
   real flush_ns [$];
 
   task automatic init();
@@ -88,6 +90,8 @@ module flc_tb_engine
       request_count[id] = 0;
       request_ns[id] = 0.0;
       request_epoch[id] = -1;
+      last_answer_cycle[id] = -1;
+      last_generation[id] = -1;
       for (int g = 0; g < GENERATIONS; g++) begin
         answered_epoch[id][g] = -1;
         answered_cycle[id][g] = 0;
@@ -212,6 +216,8 @@ module flc_tb_engine
         answered_epoch[id][g] = epoch;
         answered_cycle[id][g] = cycle;
       end
+      last_answer_cycle[id] = cycle;
+      last_generation[id] = g;
     end
     slot_busy[slot] = 0;
   endtask

@@ -7,6 +7,7 @@ package flc_tb_pkg;
   localparam int WAYS = 4;
   localparam int STASH_ENTRIES = 8;
   localparam int ROB_ENTRIES = 64;
+  localparam int INSERT_BOUND = 48;
   localparam logic [7:0] WAY_CONSTANT [5] = '{8'h00, 8'h5A, 8'hA5, 8'hC3, 8'h3C};
 
   localparam logic [7:0] ADDR_ID = 8'h00;
@@ -141,6 +142,120 @@ package flc_tb_pkg;
       key = key ^ byte_pair(0) ^ byte_pair(3);
     end
     return key;
+  endfunction
+
+  // Placement by the insert engine's rules, as the reference model has it, for the runs
+  // that send one insert at a time to each slice and so know the order of inserts.
+  localparam int MOVES = 8;
+  localparam int AGE_PERIOD = 128;
+
+  int model_slot [8][WAYS][256];
+  logic [2:0] model_age [8][WAYS][256];
+  int model_stash [8][$];
+  int model_pointer [8];
+  logic [2:0] model_counter [8];
+  int model_inserts [8];
+  int model_losses [8];
+
+  function automatic void model_clear();
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        for (int index = 0; index < 256; index++) begin
+          model_slot[slice][way][index] = -1;
+          model_age[slice][way][index] = '0;
+        end
+      end
+      model_stash[slice].delete();
+      model_pointer[slice] = 0;
+      model_counter[slice] = '0;
+      model_inserts[slice] = 0;
+      model_losses[slice] = 0;
+    end
+  endfunction
+
+  function automatic bit model_holds(input int slice, input int id);
+    logic [103:0] key;
+    key = make_key(id);
+    for (int way = 0; way < WAYS; way++) begin
+      if (model_slot[slice][way][way_index(key, way)] == id) begin
+        return 1;
+      end
+    end
+    foreach (model_stash[slice][position]) begin
+      if (model_stash[slice][position] == id) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // returns the flow dropped for a full stash, or -1
+  function automatic int model_insert(input int slice, input int id);
+    int moving;
+    logic [2:0] moving_age;
+    int left;
+    int victim;
+    int oldest;
+    int way;
+    int displaced;
+    logic [2:0] displaced_age;
+    logic [2:0] distance;
+    logic [7:0] index [WAYS];
+    logic [103:0] key;
+    if (model_holds(slice, id)) begin
+      return -1;
+    end
+    moving = id;
+    moving_age = model_counter[slice];
+    model_inserts[slice]++;
+    if (model_inserts[slice] % AGE_PERIOD == 0) begin
+      model_counter[slice]++;
+    end
+    left = -1;
+    for (int move = 0; move <= MOVES; move++) begin
+      key = make_key(moving);
+      for (int w = 0; w < WAYS; w++) begin
+        index[w] = way_index(key, w);
+      end
+
+      // lowest free way
+      for (int w = 0; w < WAYS; w++) begin
+        if (model_slot[slice][w][index[w]] < 0) begin
+          model_slot[slice][w][index[w]] = moving;
+          model_age[slice][w][index[w]] = moving_age;
+          return -1;
+        end
+      end
+      if (move == MOVES) begin
+        break;
+      end
+
+      // oldest candidate, ties to the first way at or after the pointer, never the way just left
+      victim = -1;
+      oldest = -1;
+      for (int offset = 0; offset < WAYS; offset++) begin
+        way = (model_pointer[slice] + offset) % WAYS;
+        distance = model_counter[slice] - model_age[slice][way][index[way]];
+        if (way != left && int'(distance) > oldest) begin
+          oldest = int'(distance);
+          victim = way;
+        end
+      end
+      displaced = model_slot[slice][victim][index[victim]];
+      displaced_age = model_age[slice][victim][index[victim]];
+      model_slot[slice][victim][index[victim]] = moving;
+      model_age[slice][victim][index[victim]] = moving_age;
+      moving = displaced;
+      moving_age = displaced_age;
+      left = victim;
+      model_pointer[slice] = (model_pointer[slice] + 1) % WAYS;
+    end
+    if (model_stash[slice].size() < STASH_ENTRIES) begin
+      model_stash[slice].push_back(moving);
+      return -1;
+    end
+    model_losses[slice]++;
+    return moving;
   endfunction
 
   // one class per flow and rules generation, with the generation readable back from it
