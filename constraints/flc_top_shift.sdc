@@ -44,9 +44,9 @@ set_input_delay {*}$ring -min 0 $ring_in
 set_output_delay {*}$ring -max $budget $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
-# scan chains, south edge
+# scan enable and chains, south edge
 # chains 70 and 71 hold ring_clk registers, the others clk registers
-set core_scan_in {}
+set core_scan_in [list scan_en]
 set core_scan_out {}
 for {set chain 0} {$chain < 70} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
