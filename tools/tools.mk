@@ -33,7 +33,7 @@ grep -E 'FLOW-040|SLVT' $(4)/synth.log || true
 endef
 
 # $(1) top, $(2) sources, $(3) netlist, $(4) work folder, $(5) macro libraries, $(6) inputs held, $(7) outputs left out,
-# $(8) synthesis stages
+# $(8) synthesis stages, $(9) clocks (default clk)
 # eqcheck refuses inputs in its working folder and paths through links, so it runs in the real folder with inputs below it
 define prove_equal
 rm -rf $(4) && mkdir -p $(4)/in
@@ -51,7 +51,8 @@ printf '%s\n' \
 	"mode: replace" \
 	"golden_x: free" \
 	"coarse_cells: true" \
-	"clock: [clk]" \
+	"clock: [$(if $(9),$(9),clk)]" \
+	$(if $(findstring $(comma),$(9)),"control_rule: off") \
 	"constants: {$(6)}" \
 	"hints: [in/stages]" \
 	"budget_wall_s: 1500" \
