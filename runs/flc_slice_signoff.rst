@@ -2,8 +2,8 @@ flc_slice sign-off
 ==================
 
 The routed slice was signed off with ``signoff run signoff/flc_slice.toml -j 6 --record``.
-It ends open on one check, the testbench's mutant score, which stands in the pending list.
-Every layout, timing and logic check passes.
+The first full run ended open on one check, the testbench's mutant score (23 of 30), which then stood in the pending list.
+After the bench was strengthened, the same layout gave SIGNOFF PASS with 27 checks passed and the pending list empty (second block below).
 
 .. code-block:: text
 
@@ -31,6 +31,16 @@ Every layout, timing and logic check passes.
    OPEN  mutants      1 of 2 items passed
            fail all: 76.667 % (at least 85), 23 of 30 caught (4 others proved equivalent)
    SIGNOFF OPEN flc_slice (not signed off): 26 passed; open: mutants
+
+The run on the same GDS with the strengthened bench:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS flc_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 =============================  ===============  ==============
 Figure                         Value            Limit

@@ -13,3 +13,4 @@ slice_cts_macro_buffers,flc_slice,cts,40.9,0.0,15.0,,,8661,,own clock buffer per
 slice_route_macro_gap,flc_slice,route,67.5,0.0,15.1,0,2,,,two M4 spacing markers between the stacked SRAMs 0.024 um apart; slack at global route
 slice_signoff_func_only,flc_slice,final,92.0,0.0,-28.1,0,0,8733,19137,SRAMs 0.072 um apart; sign-off fails shift hold and the port buffer on scan_en
 slice_signoff_both_modes,flc_slice,final,77.0,0.0,12.2,0,0,8741,19235,both modes in the repairs and a port buffer on scan_en; SIGNOFF OPEN with mutants alone pending
+slice_signoff_pass,flc_slice,final,77.0,0.0,12.2,0,0,8741,19235,same layout with the strengthened bench; SIGNOFF PASS with 27 checks passed
