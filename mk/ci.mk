@@ -1,13 +1,13 @@
 # the checks of every landing; the whole sign-off is make signoff
-SLICE_CHECKS ?= lock,design,bench
-TOP_CHECKS ?= lock,design,bench,mutants
+SLICE_CHECKS ?= lock,design,bench,coverage
+TOP_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-slice ci-early
 
 ci: model-test fourstate fourstate-fault ci-function ci-slice ci-early
 	@echo "ci passed"
 
-# the bench at both levels; mutants are drawn at the top, over every module of both levels
+# the bench and coverage at both levels, from the RTL freeze on; mutants are drawn at the top, over every module of both levels
 ci-function:
 	signoff run signoff/flc_slice.toml --only $(SLICE_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/flc_slice.function
 	signoff run signoff/flc_top.toml --only $(TOP_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/flc_top.function
