@@ -24,20 +24,30 @@ fourstate-fault:
 	fi
 
 # flat timing of the whole hierarchy from the sign-off runs' netlists and parasitics: setup at SS, hold at FF
-FLAT_RUNS = $(BUILD)/signoff
-FLAT_OUT = $(BUILD)/flat_timing
+FLAT_SLICE_RUN ?= $(BUILD)/signoff/flc_slice
+FLAT_TOP_RUN ?= $(BUILD)/signoff/flc_top
+FLAT_OUT ?= $(BUILD)/flat_timing
+FLAT_SDC_FILE ?= constraints/flc_top_func.sdc
 
-.PHONY: flat-timing
+.PHONY: flat-timing flat-timing-fault
 
 flat-timing:
 	@mkdir -p $(FLAT_OUT)
 	@status=0; \
 	for job in setup:SS:'$(SLICE_SLOW_LIBS)' hold:FF:'$(SLICE_FAST_LIBS)'; do \
 		check=$${job%%:*}; rest=$${job#*:}; corner=$${rest%%:*}; libs=$${rest#*:}; \
-		FLAT_CHECK=$$check FLAT_LIBS="$$libs" FLAT_SDC=constraints/flc_top_func.sdc \
-		FLAT_SLICE_NETLIST=$(FLAT_RUNS)/flc_slice/layout/final.v FLAT_TOP_NETLIST=$(FLAT_RUNS)/flc_top/layout/final.v \
-		FLAT_SLICE_SPEF=$(FLAT_RUNS)/flc_slice/parasitics/$$corner.spef FLAT_TOP_SPEF=$(FLAT_RUNS)/flc_top/parasitics/$$corner.spef \
+		FLAT_CHECK=$$check FLAT_LIBS="$$libs" FLAT_SDC=$(FLAT_SDC_FILE) \
+		FLAT_SLICE_NETLIST=$(FLAT_SLICE_RUN)/layout/final.v FLAT_TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v \
+		FLAT_SLICE_SPEF=$(FLAT_SLICE_RUN)/parasitics/$$corner.spef FLAT_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$$corner.spef \
 			$(PNR_EXE) -threads $(THREADS) -exit flow/common/flat_timing.tcl > $(FLAT_OUT)/$$check.log 2>&1 || status=1; \
 		grep -E '^(FIGURE|PASS|FAIL)' $(FLAT_OUT)/$$check.log || { echo "FAIL flat $$check did not run, see $(FLAT_OUT)/$$check.log"; status=1; }; \
 	done; \
 	exit $$status
+
+# the same flat timing with the core clock 200 ps short must fail
+flat-timing-fault:
+	@if $(MAKE) --no-print-directory flat-timing FLAT_SDC_FILE=tests/cases/flat_timing_tight.sdc FLAT_OUT=$(BUILD)/flat_timing_fault > /dev/null 2>&1; then \
+		echo "FAIL flat timing passed with the core clock 200 ps short"; exit 1; \
+	else \
+		grep -h '^FAIL' $(BUILD)/flat_timing_fault/setup.log; \
+	fi

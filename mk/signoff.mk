@@ -5,7 +5,7 @@ signoff: slice-final slice-views top-final
 	@status=0; \
 	signoff run signoff/flc_slice.toml -j $(THREADS) --out $(BUILD)/signoff/flc_slice || status=1; \
 	signoff run signoff/flc_top.toml -j $(THREADS) --out $(BUILD)/signoff/flc_top || status=1; \
-	for check in fourstate fourstate-fault scan-slice scan-top scan-fault flat-timing idle-power idle-power-fault; do \
+	for check in fourstate fourstate-fault scan-slice scan-top scan-fault flat-timing flat-timing-fault idle-power idle-power-fault; do \
 		$(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status

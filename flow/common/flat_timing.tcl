@@ -7,10 +7,13 @@ foreach library $::env(FLAT_LIBS) {
 read_verilog $::env(FLAT_SLICE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design flc_top
+
+# port budgets count from the built tree's mean arrival, as in sign-off
+set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(FLAT_TOP_SPEF)
-set slices [get_cells u_slice_*]
+set slices [get_cells -filter "ref_name == flc_slice" u_slice_*]
 if {[llength $slices] != 8} {
     puts "FAIL [llength $slices] slice instances found, 8 expected"
     exit 1
