@@ -8,7 +8,7 @@ It ran on the final netlists and parasitics of the sign-off runs of both levels.
 Check        Corner     Slack (ps)   Worst path
 ===========  =========  ===========  ======================================================
 setup        SS         +12.6        to the output port ``eng_req_key[82]``
-hold         FF         +3.5         into the ring node's copy of the ``ring_node_id`` strap
+hold         FF         +3.5         from ``scan_in[57]`` into the SI of a dispatch queue flop
 ===========  =========  ===========  ======================================================
 
 .. code-block:: text
