@@ -46,6 +46,7 @@ set_output_delay {*}$ring -min 0 $ring_out
 
 # scan enable and chains, south edge
 # chains 70 and 71 hold ring_clk registers, the others clk registers
+# scan_en reaches the registers of both clocks, so it is launched on each and timed within that clock
 set core_scan_in [list scan_en]
 set core_scan_out {}
 for {set chain 0} {$chain < 70} {incr chain} {
@@ -60,6 +61,8 @@ set_input_delay {*}$ring -max $budget [get_ports {scan_in[70] scan_in[71]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[70] scan_in[71]}]
 set_output_delay {*}$ring -max $budget [get_ports {scan_out[70] scan_out[71]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[70] scan_out[71]}]
+set_input_delay {*}$ring -max $budget -add_delay [get_ports scan_en]
+set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
 
 # resets
 # both resets assert asynchronously and reach only their synchronizers and the ready gating behind them,
@@ -69,8 +72,9 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # crossings between clk and ring_clk
 # the clocks stay asynchronous in shift; crossings keep the functional bound of one core period, which the
-# layout already meets, and no hold check
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# layout already meets, and no hold check. The bound starts at the registers, since the only port that reaches
+# both clocks' registers is scan_en, which is timed within each clock above.
+set_max_delay 943 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ring_clk]
+set_max_delay 943 -ignore_clock_latency -from [all_registers -clock ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

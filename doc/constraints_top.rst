@@ -48,6 +48,7 @@ The test ports keep a budget in that mode, 40% of the clock period, which leaves
 
 In ``shift`` every data port has 4,000 ps in and out, 40% of the 10 ns shift period, on ``clk`` or on ``ring_clk`` by the same split as above.
 ``scan_en`` is left free, so its transitions into shift and back to capture are timed at 10 ns.
+Because it reaches the registers of both clocks, it carries an input delay on each, and every register is timed against a launch on its own clock.
 
 Exceptions
 ----------
@@ -82,3 +83,4 @@ Every crossing between ``clk`` and ``ring_clk`` ends in a two-flop synchronizer 
 Held data is stable for at least two cycles of the receiving clock before it is sampled.
 A bound of one core period (943 ps) is far inside that, and keeps the crossing logic from being spread along the band.
 The same bound holds in ``shift``, since the placement is the same.
+In ``shift`` the bound starts at the registers of each clock, so that ``scan_en``, the one port that reaches the registers of both clocks, is not taken for a crossing and is timed within each clock instead.

@@ -6,11 +6,11 @@ Four slices stand above the band and four below it.
 The lower row is flipped in y, so that the port edge of every slice faces the band and every slice port is reached from the band without crossing a slice.
 The west end of the band holds the key and result ports, and the east end holds the engine ports.
 
-.. image:: images/flc_top_placed.png
+.. image:: images/flc_top_routed.png
    :width: 480
 
 The geometry is derived from the slice outline by the floorplan script of the top, which reads the slice's LEF.
-The figures below are for the planned outline of 94.068 by 175.23 um, and they move with the slice's own LEF.
+The figures below are for the routed slice's outline of 95.634 by 176.580 um, and they move with the slice's own LEF.
 
 Derivation
 ----------
@@ -21,18 +21,18 @@ In y the grid is 2.16 um, a multiple of both the row height (0.27 um) and the M4
 ================================  ======================================================  ===========
 Size                              Derivation                                              Value (um)
 ================================  ======================================================  ===========
-Slice pitch in x                  slice width plus 10 um, rounded down to the x grid      103.680
-Channel between slices            pitch less slice width                                  9.612
+Slice pitch in x                  slice width plus 10 um, rounded down to the x grid      105.408
+Channel between slices            pitch less slice width                                  9.774
 West and east edge to slice       7.3 um rounded up to the x grid                         7.344
-Die width                         two edges, three pitches and one slice width            419.796
+Die width                         two edges, three pitches and one slice width            426.546
 South edge to slice               4.3 um rounded up to the y grid                         4.320
-Band                              50 um from the lower row, to the nearest y grid step    49.410
-Die height                        two edges, two slice heights and the band               408.510
+Band                              50 um from the lower row, to the nearest y grid step    50.220
+Die height                        two edges, two slice heights and the band               412.020
 ================================  ======================================================  ===========
 
 The core is the die less 1.08 um on every side.
-The band holds 183 rows of 0.27 um over the full core width, about 20,600 um2.
-The top's own cells take about 6,200 um2 after placement, so the band is about 30% full and leaves room for the clock tree, hold buffers and repair.
+The band holds 186 rows of 0.27 um over the full core width, about 21,300 um2.
+The top's own cells took about 6,200 um2 after placement, so the band was about 30% full and left room for the clock tree, hold buffers and repair.
 
 Slices
 ------
@@ -40,14 +40,14 @@ Slices
 ==============  =========  =========  ===========
 Instance        x (um)     y (um)     Orientation
 ==============  =========  =========  ===========
-``u_slice_0``   7.344      228.960    R0
-``u_slice_1``   111.024    228.960    R0
-``u_slice_2``   214.704    228.960    R0
-``u_slice_3``   318.384    228.960    R0
+``u_slice_0``   7.344      231.120    R0
+``u_slice_1``   112.752    231.120    R0
+``u_slice_2``   218.160    231.120    R0
+``u_slice_3``   323.568    231.120    R0
 ``u_slice_4``   7.344      4.320      MX
-``u_slice_5``   111.024    4.320      MX
-``u_slice_6``   214.704    4.320      MX
-``u_slice_7``   318.384    4.320      MX
+``u_slice_5``   112.752    4.320      MX
+``u_slice_6``   218.160    4.320      MX
+``u_slice_7``   323.568    4.320      MX
 ==============  =========  =========  ===========
 
 The slices are found by their master and placed at fixed locations.
@@ -84,6 +84,29 @@ Buffer              Place                                               Drives
 All four are BUFx16f.
 The trunk drives the wire across a slice, which has no rows along it.
 
+Scan chains
+-----------
+
+Every flop of the top's own logic is swapped for the scan flop of the same drive and threshold after the floorplan, keeping its name.
+The first stages of the three synchronizers (five flops in ``u_ring_node.u_core_sync``, ``u_counters.u_request_sync`` and ``u_flush_control.u_request_sync``) stay plain flops, so that no chain starts or ends on one.
+The two reset synchronizers keep their flops with an asynchronous reset, which have no scan twin.
+
+After the first global placement the chains are stitched by location, one clock domain per chain.
+The flops of a domain are sorted by x and cut into strips of equal count, one strip a chain, and each chain runs up the west half of its strip and down the east half.
+Its last flop drives ``scan_out`` through a buffer, and the constant that drove the port before is removed.
+The clock domain of a flop is found by tracing its clock pin back through buffers and clock gates to the port.
+
+=============  ============  ======================  ==============================================
+Chains         Clock         Flops                   Ports
+=============  ============  ======================  ==============================================
+0 to 55        ``clk``       inside the slices       the slice pins ``scan_in`` and ``scan_out``
+56 to 69       ``clk``       8,704 (618 to 622)      ``scan_in[69:56]``, ``scan_out[69:56]``
+70 and 71      ``ring_clk``  135 (68 and 67)         ``scan_in[71:70]``, ``scan_out[71:70]``
+=============  ============  ======================  ==============================================
+
+The slices' chains need only the top's wiring from the ports to the slice pins, which the RTL already holds.
+The top has 8,704 flops in the ``clk`` domain, about 4% more than the 8,400 that 14 chains of 600 would take, so its chains hold up to 622 flops and the flow stops at 640.
+
 Pins
 ----
 
@@ -100,14 +123,60 @@ south    ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``         whol
 Pins are on M6 on the west and east edges and on M7 on the north and south edges.
 Wires between the north and south edges and the band cross the slices on M6 and M7, above the slices' own layers.
 
-Power grid and routing
-----------------------
+Clock tree
+----------
 
-The top routes signals on M2 to M7.
-Its grid has rails on M1 and M2 along the rows, M5 straps in the band (0.12 um wide, 10.8 um pitch), and a mesh of M8 and M9 straps over the whole die (1.6 um wide, 10.8 um pitch for each pair).
+Both clocks enter on the south edge and get a buffer tree each from the layout flow, balanced with a skew limit of 40 ps and a clock slew aim of 70 ps at the sinks.
+The tree is estimated with the resistance of M5 and routed on M4 to M7, since the platform's clock wire estimate of 51 ohm/um is far above those layers.
+Each slice's ``clk`` pin is driven by its own clock gate in the band (``g_slice[s].u_port.u_slice_gate``).
+The tree builder reads the slice's clock insertion from the slice's timing view (``max_clock_tree_path`` and ``min_clock_tree_path``, about 280 ps at SS) and starts each slice's branch that much earlier, so that the slice's registers and the top's registers in front of it are clocked together.
+The slices are not on a tree of their own, because each sits alone behind its gate.
+
+==============  ========  ===============  ====================================
+Clock           Buffers   Latency           Note
+==============  ========  ===============  ====================================
+``clk``         602       270 to 563 ps    the low end is the slices' ``clk`` pins
+``ring_clk``    39        279 to 281 ps
+==============  ========  ===============  ====================================
+
+These are the tree builder's own figures on the placement estimate.
+
+Once the tree stands, the flow reads the constraints again, so that the port delays count from the mean clock arrival, and repairs setup and hold at SS and FF with margins of 20 ps and 25 ps.
+The functional constraints hold ``scan_en`` at 0, and the timer then takes no slew on its tree.
+The flow therefore repairs that tree once with the case lifted and 30% of the slew limit in hand, and keeps its 395 buffers from the later repairs, which would otherwise shrink them as buffers with endless slack.
+Every input port that drives one buffer alone also keeps it, since the repair otherwise removed the buffer behind ``ring_rst_n``, whose paths have almost a whole ring period of slack.
+
+Power grid and bumps
+--------------------
+
+The grid has rails on M1 and M2 along the rows, M5 straps in the band (0.12 um wide, 10.8 um pitch), and a mesh of M8 and M9 straps over the whole die (1.6 um wide, 10.8 um pitch for each pair).
 Every slice is fed over its M5 supply pins by stacked vias from the M8 straps that cross it.
 The vias between M8 and M9, and the stacks down to M5, use a cut pitch of 0.114 um, because the default arrays break the kit's cut spacing above M6.
-M9 carries the grid's pins, where the bumps connect.
+
+The chip feeds the top at its bumps.
+Each rail has bumps on a 50 um grid, and the grid of VSS is offset from that of VDD by 25 um in x and in y, so the two rails form a checkerboard centred on the die, with 8 by 8 bumps of each rail.
+A bump is modelled by its pad, 16 um wide, and the rail enters the grid on every M9 strap of that rail under the pad.
+``scripts/bump_sources.py`` reads the M9 straps of VDD and VSS from the routed DEF, places the bumps, and writes one feed point for each strap under each pad into the ``[power]`` table of the sign-off configuration (``make top-bumps``).
+
+======  =====  ===========  =============
+Rail    Bumps  M9 straps    Feed points
+======  =====  ===========  =============
+VDD     64     39           88
+VSS     64     40           96
+======  =====  ===========  =============
+
+Feeding at the bumps, rather than along the whole length of every M9 strap, is what gives the top's share of the IR drop (2%) its meaning.
+
+Routing
+-------
+
+The top routes signals and clocks on M2 to M7, below the grid.
+Wires between the edges and the band cross the slices on M6 and M7, above the slices' own layers.
+
+The band's M5 straps carry via stacks down to the rails in every row and up to every M8 strap, which narrow the horizontal tracks of M4 and M6 at each strap.
+With the platform's reserve of 25% on every layer, the middle of the band, which carries the most horizontal wiring, was over the global router's capacity on about 1,300 gcell edges.
+Global routing therefore keeps 25% of M2 and M3 for the cells' pin access, 10% of M4 and M5, and nothing of M6 and M7, whose blockages the router already sees.
+Placement keeps the platform's uniform reserve.
 
 Checks
 ------

@@ -14,3 +14,9 @@ slice_route_macro_gap,flc_slice,route,67.5,0.0,15.1,0,2,,,two M4 spacing markers
 slice_signoff_func_only,flc_slice,final,92.0,0.0,-28.1,0,0,8733,19137,SRAMs 0.072 um apart; sign-off fails shift hold and the port buffer on scan_en
 slice_signoff_both_modes,flc_slice,final,77.0,0.0,12.2,0,0,8741,19235,both modes in the repairs and a port buffer on scan_en; SIGNOFF OPEN with mutants alone pending
 slice_signoff_pass,flc_slice,final,77.0,0.0,12.2,0,0,8741,19235,same layout with the strengthened bench; SIGNOFF PASS with 27 checks passed
+top_grt_platform_reserve,flc_top,grt,12.7,0.00,8.2,1404,,,,platform reserve of 25% on M2 to M7; overflow in the band at the M5 straps
+top_grt_layer_reserve,flc_top,grt,1.2,0.00,15.0,2,,,,reserve 25/10/0% on M2-M3/M4-M5/M6-M7 before global routing only; 6 tracks at the first route and 2 after repair
+top_route_margins_10_15,flc_top,route,-5.3,-7.5,-4.6,2,0,8443,61642,first routed top; hold misses on SI pins of the slice port registers
+top_route_margins_20_25,flc_top,route,18.7,0.00,11.7,2,0,,,repair margins 20 ps and 25 ps; sign-off finds 100 scan enable pins over the slew limit
+top_route_scan_enable_kept,flc_top,route,13.0,0.00,3.8,9,0,8498,61030,scan enable tree repaired with the case lifted and kept; sign-off slack passes; IR 5.3% at the slices; ring_rst_n without a port buffer
+top_route_port_buffers_kept,flc_top,route,14.5,0.00,13.4,6,0,8516,61098,input port buffers kept from the repairs (ring_rst_n); 11364 hold buffers; SLVT 5.4%

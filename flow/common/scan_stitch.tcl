@@ -1,20 +1,72 @@
 # scan chains by location
-# one chain for each scan_in port; flops are cut into vertical strips of equal count, and each chain runs
-# up the west half of its strip and down the east half, so that both ends lie near the south edge
+# flops are cut into vertical strips of equal count, one strip a chain, and each chain runs up the west half
+# of its strip and down the east half, so that both ends lie near the south edge
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-set chains 0
-while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
-    incr chains
+# the clock port behind a clock pin, through buffers, inverters and clock gates
+proc scan_clock_source {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+        foreach port [$net getBTerms] {
+            return [$port getName]
+        }
+        set driver NULL
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
 }
-if {$chains == 0} {
-    utl::error FLW 20 "no scan_in ports"
+
+# chains and their clocks
+# SCAN_CHAINS names a clock port and a range of chain numbers for each domain (clk:56-69 ring_clk:70-71);
+# without it every scan_in port starts a chain and the flops of all clocks share them
+set groups {}
+if {[info exists ::env(SCAN_CHAINS)] && $::env(SCAN_CHAINS) ne ""} {
+    foreach entry $::env(SCAN_CHAINS) {
+        if {![regexp {^([^:]+):(\d+)-(\d+)$} $entry -> clock first last]} {
+            utl::error FLW 22 "SCAN_CHAINS entry $entry is not CLOCK:FIRST-LAST"
+        }
+        set numbers {}
+        for {set chain $first} {$chain <= $last} {incr chain} {
+            if {[$block findBTerm "scan_in\[$chain\]"] eq "NULL" || [$block findBTerm "scan_out\[$chain\]"] eq "NULL"} {
+                utl::error FLW 23 "no scan_in or scan_out port for chain $chain"
+            }
+            lappend numbers $chain
+        }
+        dict set groups $clock $numbers
+    }
+} else {
+    set numbers {}
+    for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+        lappend numbers $chain
+    }
+    if {![llength $numbers]} {
+        utl::error FLW 20 "no scan_in ports"
+    }
+    dict set groups * $numbers
 }
 
 # synchronizer first stages never end or start a chain, so they stay out of it
 set excluded [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : ""}]
-set flops {}
+set domains {}
+foreach clock [dict keys $groups] {
+    dict set domains $clock {}
+}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set skip 0
@@ -24,65 +76,88 @@ foreach inst [$block getInsts] {
         }
     }
     if {$skip} continue
+    if {[dict exists $groups *]} {
+        set clock *
+    } else {
+        set clock [scan_clock_source [$inst findITerm CLK]]
+        if {![dict exists $groups $clock]} {
+            utl::error FLW 24 "scan flop [$inst getName] is clocked from '$clock', which has no chains"
+        }
+    }
     lassign [$inst getLocation] x y
-    lappend flops [list $x $y $inst]
-}
-set count [llength $flops]
-set length [expr {($count + $chains - 1) / $chains}]
-if {$length > $::env(SCAN_CHAIN_MAX)} {
-    utl::error FLW 21 "$count flops in $chains chains is $length a chain, over $::env(SCAN_CHAIN_MAX)"
+    dict lappend domains $clock [list $x $y $inst]
 }
 
 set buffer [$db findMaster BUFx2_ASAP7_75t_L]
-set flops [lsort -integer -index 0 $flops]
-for {set chain 0} {$chain < $chains} {incr chain} {
-    set strip [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-    set half [expr {[llength $strip] / 2}]
-    set west [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
-    set east [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
-    set order [concat $west $east]
-
-    # scan_in to the first SI
-    set input [$block findBTerm "scan_in\[$chain\]"]
-    set net [$input getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_in\[$chain\]"]
-        $input connect $net
+dict for {clock numbers} $groups {
+    set flops [lsort -integer -index 0 [dict get $domains $clock]]
+    set count [llength $flops]
+    set chains [llength $numbers]
+    set length [expr {($count + $chains - 1) / $chains}]
+    if {$length > $::env(SCAN_CHAIN_MAX)} {
+        utl::error FLW 21 "$count flops of clock $clock in $chains chains is $length a chain, over $::env(SCAN_CHAIN_MAX)"
     }
-    foreach flop $order {
-        set inst [lindex $flop 2]
-        [$inst findITerm SI] connect $net
-        set net [[$inst findITerm QN] getNet]
+
+    for {set index 0} {$index < $chains} {incr index} {
+        set chain [lindex $numbers $index]
+        set strip [lrange $flops [expr {$index * $length}] [expr {($index + 1) * $length - 1}]]
+        set half [expr {[llength $strip] / 2}]
+        set west [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
+        set east [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+        set order [concat $west $east]
+
+        # scan_in to the first SI
+        set input [$block findBTerm "scan_in\[$chain\]"]
+        set net [$input getNet]
         if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block "scan_q_[$inst getName]"]
-            [$inst findITerm QN] connect $net
+            set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+            $input connect $net
         }
-    }
-
-    # last QN through a buffer to scan_out, whose old driver is a constant
-    set output [$block findBTerm "scan_out\[$chain\]"]
-    set old [$output getNet]
-    if {$old ne "NULL"} {
-        $output disconnect
-        foreach iterm [$old getITerms] {
-            if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
-                odb::dbInst_destroy [$iterm getInst]
+        foreach flop $order {
+            set inst [lindex $flop 2]
+            [$inst findITerm SI] connect $net
+            set net [[$inst findITerm QN] getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block "scan_q_[$inst getName]"]
+                [$inst findITerm QN] connect $net
             }
         }
-        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-            odb::dbNet_destroy $old
+
+        # last QN through a buffer to scan_out, whose old drivers lead back to a constant
+        set output [$block findBTerm "scan_out\[$chain\]"]
+        set old [$output getNet]
+        if {$old ne "NULL"} {
+            $output disconnect
+            while {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] <= 1} {
+                set next NULL
+                foreach iterm [$old getITerms] {
+                    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+                        set driver [$iterm getInst]
+                        foreach pin [$driver getITerms] {
+                            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+                                set next [$pin getNet]
+                            }
+                        }
+                        odb::dbInst_destroy $driver
+                    }
+                }
+                if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+                    odb::dbNet_destroy $old
+                }
+                set old $next
+            }
         }
+        set last [lindex $order end 2]
+        set driver [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
+        lassign [$last getLocation] x y
+        $driver setLocation $x $y
+        $driver setPlacementStatus PLACED
+        [$driver findITerm A] connect $net
+        set out [odb::dbNet_create $block "scan_out_net_$chain"]
+        [$driver findITerm Y] connect $out
+        $output connect $out
+        puts "scan chain $chain on [expr {$clock eq "*" ? "every clock" : $clock}]: [llength $order] flops"
     }
-    set last [lindex $order end 2]
-    set driver [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
-    lassign [$last getLocation] x y
-    $driver setLocation $x $y
-    $driver setPlacementStatus PLACED
-    [$driver findITerm A] connect $net
-    set out [odb::dbNet_create $block "scan_out_net_$chain"]
-    [$driver findITerm Y] connect $out
-    $output connect $out
-    puts "scan chain $chain: [llength $order] flops"
 }
 
 global_connect

@@ -9,10 +9,24 @@ if {$enable eq "NULL"} {
     [$block findBTerm scan_en] connect $enable
 }
 
+# synchronizer first stages stay plain flops, so that no chain starts or ends on one
+set excluded [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : ""}]
+
 set swapped 0
+set kept 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $name -> drive vt]} continue
+    set skip 0
+    foreach pattern $excluded {
+        if {[string match $pattern [$inst getName]]} {
+            set skip 1
+        }
+    }
+    if {$skip} {
+        incr kept
+        continue
+    }
     set scan [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
     if {$scan eq "NULL"} {
         utl::error FLW 10 "no scan twin for $name"
@@ -34,4 +48,4 @@ foreach inst [$block getInsts] {
     [$inst findITerm SE] connect $enable
     incr swapped
 }
-puts "scan: $swapped flops swapped for SDFH"
+puts "scan: $swapped flops swapped for SDFH, $kept kept out of the chains"

@@ -11,6 +11,7 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -field
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_def $::env(FLC_TOP_PLACED_DEF)
+write_verilog -remove_cells [find_physical_only_masters] $::env(FLC_TOP_PLACED_NETLIST)
 
 # setup on trial global routes
 # wires between the edges and the band cross the slices on M6 and M7, at about a third of the resistance that

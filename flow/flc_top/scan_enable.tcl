@@ -12,8 +12,9 @@ proc place_buffer {name x y} {
     return $inst
 }
 
+# a net may not share its buffer's name, which the netlist would declare twice
 proc drive_pins {inst pins} {
-    set net [odb::dbNet_create [ord::get_db_block] [$inst getName]]
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_net"]
     [$inst findITerm Y] connect $net
     foreach pin $pins {
         $pin disconnect
