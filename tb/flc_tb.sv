@@ -622,7 +622,7 @@ module flc_tb;
     end
   end
 
-  // helpers for the runs
+  // steps common to the runs
 
   function automatic int new_flow(input int slice);
     int id;
