@@ -99,3 +99,38 @@ The layout with the port buffers kept was checked by placement, electrical, slac
 
 The other checks of the layout run were not repeated on it, and DRC, mutants, gate-level simulation and the rtl check were not run on the final layout.
 The items still failing are in the pending list: the IR drop on both rails and the rtl check.
+
+Full run on the final layout
+----------------------------
+
+``signoff run signoff/flc_top.toml -j 7`` on the final layout of commit aef0451 ran every check, in 95 minutes.
+
+.. code-block:: text
+
+   PASS  crossings    8 of 8 items passed, 299 s
+   PASS  equiv        6 of 6 items passed, 336 s
+   PASS  bench        16 of 16 items passed, 578 s
+   PASS  slack        42 of 42 items passed, 594 s
+   PASS  routing      6 of 6 items passed, 919 s
+   PASS  lvs          7 of 7 items passed, 1179 s
+   PASS  gatesim      24 of 24 items passed, 1208 s
+   OPEN  ir           0 of 2 items passed, 1718 s
+   PASS  rtl          7 of 7 items passed, 1814 s
+   PASS  mutants      2 of 2 items passed, 3779 s
+   FAIL  drc          3 of 4 items passed, 5725 s
+           fail rule/M6.W.2: 981 of 'Max. vertical width of M6 : 640nm' at (229.88, 186.68) in flc_top,
+                (230.07, 192.08) in flc_top, (208.47, 224.48) in flc_top and 978 more; stock blocks have none
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   ERROR record       error run: runs/signoff.csv has no row for flc_top: run once with --record, and commit it
+   SIGNOFF FAIL flc_top (not signed off): 27 passed; failed: drc, record; open: ir
+
+Every other check passed as well (placement, size, structure, design, grid, parasitics, electrical, corners, macros,
+coverage, power, exceptions, constrained, clocks, sdc).
+The figures were 39.3 ps of setup slack at SS, 4.3 ps of hold slack at FF and 241.06 mW.
+
+The DRC markers are the M6 landings of the supply via stacks from the M5 straps up to the M8 straps.
+M6 runs horizontally, and the kit allows it at most 0.64 um tall, but each stack under a 1.6 um M8 strap had 14 rows
+of cuts and an M6 landing 1.5 um tall.
+The grid now keeps at most five rows of cuts in those stacks (0.51 um), which the next layout carries; see the
+record of the slice mesh.
