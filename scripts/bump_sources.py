@@ -8,6 +8,7 @@ import sys
 
 PITCH = 50.0    # bump pitch of each rail (um)
 PAD = 16.0      # bump pad width (um)
+FEED_STEP = 1.6  # spacing of the feed points along a strap under a pad (um), the M9 strap width
 RAILS = ("VDD", "VSS")
 
 
@@ -62,8 +63,18 @@ def bump_sites(die):
     return sites
 
 
+def along_pad(centre, low, high):
+    """Positions along a strap under a pad centred at centre, FEED_STEP apart, within the pad and the strap."""
+    steps = int((PAD / 2 - FEED_STEP / 2) // FEED_STEP)
+    return [centre + step * FEED_STEP for step in range(-steps, steps + 1)
+            if low + FEED_STEP / 2 <= centre + step * FEED_STEP <= high - FEED_STEP / 2]
+
+
 def feed_points(sites, straps, layer):
-    """One point on every strap of the bump's rail that runs under its pad, at the pad's centre."""
+    """Points on every strap of the bump's rail that runs under its pad, along the strap's length under the pad.
+
+    The pad touches each strap over the whole length that it covers, so the feed is spread along that length at
+    FEED_STEP, the strap's width, and not taken at the pad's centre alone."""
     points = []
     for x, y in sites:
         found = 0
@@ -72,12 +83,14 @@ def feed_points(sites, straps, layer):
             if vertical:
                 centre = (x_low + x_high) / 2
                 if abs(centre - x) <= PAD / 2 and y_low <= y <= y_high:
-                    points.append((layer, round(centre, 3), round(y, 3)))
+                    points.extend((layer, round(centre, 3), round(along, 3))
+                                  for along in along_pad(y, y_low, y_high))
                     found += 1
             else:
                 centre = (y_low + y_high) / 2
                 if abs(centre - y) <= PAD / 2 and x_low <= x <= x_high:
-                    points.append((layer, round(x, 3), round(centre, 3)))
+                    points.extend((layer, round(along, 3), round(centre, 3))
+                                  for along in along_pad(x, x_low, x_high))
                     found += 1
         if not found:
             sys.exit(f"no {layer} strap under the bump at ({x:.2f}, {y:.2f})")
