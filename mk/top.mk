@@ -61,7 +61,7 @@ $(TOP_BUILD)/stamps/synth: top-inputs
 
 $(TOP_BUILD)/stamps/floorplan: top-inputs $(TOP_NETLIST)
 	$(call top_stamp,$(TOP_NETLIST) $(TOP_SDC_FUNC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FAST) $(TOP_FLOW)/config.mk \
-		$(TOP_FLOW)/floorplan.py $(TOP_FLOW)/macro_place.tcl $(TOP_FLOW)/io.tcl $(TOP_FLOW)/pdn.tcl \
+		$(TOP_FLOW)/floorplan.py $(TOP_FLOW)/macro_place.tcl $(TOP_FLOW)/io.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/pdn_after.tcl \
 		flow/common/scan_swap.tcl,$(THREADS))
 
 $(TOP_BUILD)/stamps/place: top-inputs $(TOP_BUILD)/stages/floorplan

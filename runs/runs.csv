@@ -20,3 +20,4 @@ top_route_margins_10_15,flc_top,route,-5.3,-7.5,-4.6,2,0,8443,61642,first routed
 top_route_margins_20_25,flc_top,route,18.7,0.00,11.7,2,0,,,repair margins 20 ps and 25 ps; sign-off finds 100 scan enable pins over the slew limit
 top_route_scan_enable_kept,flc_top,route,13.0,0.00,3.8,9,0,8498,61030,scan enable tree repaired with the case lifted and kept; sign-off slack passes; IR 5.3% at the slices; ring_rst_n without a port buffer
 top_route_port_buffers_kept,flc_top,route,14.5,0.00,13.4,6,0,8516,61098,input port buffers kept from the repairs (ring_rst_n); 11364 hold buffers; SLVT 5.4%
+top_supply_mesh,flc_top,final,35.7,0.0,16.3,1/0,0,,,M6/M7 mesh over the slices; five-row stacks; M4-M5 hold nothing at global route

@@ -16,10 +16,25 @@ def main():
         text = log.read()
     totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$", text, re.MULTILINE)
     overflows = [int(value) for value in totals]
+    # detailed routing starts from the last global route: the first route's table, or the last incremental route
+    # after the repairs, which reports a GRT-9010 line only while gcell edges stay over capacity
     if not overflows:
         failures.append(f"no overflow table in {args.log}")
-    elif overflows[-1] > 0:
-        failures.append(f"global routing ends with {overflows[-1]} overflow")
+    else:
+        incremental = [match.end() for match in re.finditer(r"^global_route -end_incremental", text, re.MULTILINE)]
+        if incremental:
+            last = text[incremental[-1]:]
+            following = re.search(r"^global_route ", last, re.MULTILINE)
+            last = last[:following.start()] if following else last
+            over = re.search(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks", last)
+            if over:
+                failures.append(f"the last incremental global route leaves {over.group(1)} gcell edges "
+                                f"{over.group(2)} tracks over")
+            elif overflows[-1] > 0:
+                print(f"the first global route ended with {overflows[-1]} overflow, which the incremental routes after "
+                      f"repair cleared")
+        elif overflows[-1] > 0:
+            failures.append(f"global routing ends with {overflows[-1]} overflow")
 
     with open(args.timing) as report:
         timing = report.read()

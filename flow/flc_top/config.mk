@@ -39,6 +39,7 @@ export SCAN_EXCLUDE = *_sync.stage1*
 
 # power grid
 export PDN_TCL = $(FLC_TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(FLC_TOP_FLOW)/pdn_after.tcl
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
