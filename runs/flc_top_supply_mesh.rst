@@ -89,3 +89,24 @@ Keeping the mesh 2 um inside the slice at that edge removes the contact; at the 
 2 um beyond the slice, or the band's stacks there get M6 landings next to the wires that reach the pins.
 A run with halo 0 and keep-outs 2 um about both edges was stopped at its floorplan, once the same grid built on the
 routed database reported M5 channels in the die's lower strip that it could not repair (PDN-0179).
+
+Sign-off on the committed grid
+------------------------------
+
+``signoff run signoff/flc_top.toml -j 12 --only ir,routing,slack,electrical,grid,placement,lvs`` on that layout:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 60 s
+   PASS  grid         7 of 7 items passed, 177 s
+   PASS  electrical   13 of 13 items passed, 556 s
+   PASS  slack        42 of 42 items passed, 559 s
+   PASS  routing      6 of 6 items passed, 762 s
+   PASS  lvs          7 of 7 items passed, 857 s
+   FAIL  ir           2 of 4 items passed, 1130 s
+           fail pending/drop/VDD: nothing fails under the pending row flc_top:ir:drop/VDD: remove the row
+           fail pending/drop/VSS: nothing fails under the pending row flc_top:ir:drop/VSS: remove the row
+   figures: setup_slack_ns=0.048432 hold_slack_ns=0.017219 cell_area_um2=8409.7 wire_length_um=7.6902e+05
+
+The drop itself passed on both rails: 1.63% (11.4 mV) on VDD and 1.78% (12.5 mV) on VSS, from the ir logs, and the
+two pending rows were removed. DRC, mutants, gate-level simulation and the other checks were not run on this layout.
