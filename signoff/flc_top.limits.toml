@@ -57,3 +57,8 @@ min = 2.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 16
+
+# outline at RTL freeze, from the slice outline, the band and channels of at most 10 um
+[[goal]]
+figure = "die_area_um2"
+max = 175800
