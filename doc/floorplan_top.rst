@@ -156,7 +156,8 @@ The vias between M8 and M9, and the stacks down to M5, use a cut pitch of 0.114 
 The chip feeds the top at its bumps.
 Each rail has bumps on a 50 um grid, and the grid of VSS is offset from that of VDD by 25 um in x and in y, so the two rails form a checkerboard centred on the die, with 8 by 8 bumps of each rail.
 A bump is modelled by its pad, 16 um wide, and the rail enters the grid on every M9 strap of that rail under the pad.
-``scripts/bump_sources.py`` reads the M9 straps of VDD and VSS from the routed DEF, places the bumps, and writes one feed point for each strap under each pad into the ``[power]`` table of the sign-off configuration (``make top-bumps``).
+``scripts/bump_sources.py`` reads the M9 straps of VDD and VSS from the routed DEF, places the bumps, and writes one feed point for each strap under each pad into ``signoff/flc_top_bumps.toml`` (``make top-bumps``), a generated file that the sign-off configurations of both revisions include, since the ECO keeps the grid.
+``make top-bumps-check`` and ``make eco-top-bumps-check`` write the points again from each revision's routed DEF and fail if they differ from the committed file.
 
 ======  =====  ===========  =============
 Rail    Bumps  M9 straps    Feed points

@@ -33,7 +33,7 @@ TOP_ORFS = cd $(TOP_BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makef
 	FLC_TOP_PLACED_DEF=$(abspath $(TOP_PLACED_DEF)) FLC_TOP_PLACED_NETLIST=$(abspath $(TOP_PLACED_NETLIST)) \
 	$(ORFS_TOOLS) $(TOP_PNR_SETTINGS)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-bumps top-early top-channels top-picture \
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-bumps top-bumps-check top-early top-channels top-picture \
 	top-clean top-inputs
 
 top-synth: $(TOP_NETLIST)
@@ -170,9 +170,17 @@ $(TOP_ROUTED_PICTURE): $(TOP_BUILD)/stages/final $(TOP_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen TOP_PICTURE_DEF=$(abspath $(TOP_FINAL_DEF)) TOP_PICTURE_PNG=$(abspath $@) \
 		TOP_PICTURE_LEFS="$(TOP_PICTURE_LEFS)" openroad -no_splash -threads $(THREADS) -exit $(TOP_FLOW)/picture.tcl
 
-# feed points under the bumps, from the routed grid into the sign-off configuration
+# feed points under the bumps, from the routed grid into the sign-off file that both revisions include
+TOP_BUMPS = signoff/flc_top_bumps.toml
+
 top-bumps: $(TOP_FINAL_DEF)
-	python3 scripts/bump_sources.py --def $(TOP_FINAL_DEF) --config $(TOP_SIGNOFF)
+	python3 scripts/bump_sources.py --def $(TOP_FINAL_DEF) --out $(TOP_BUMPS)
+
+# the committed feed points must be the ones that the routed grid gives
+top-bumps-check: $(TOP_FINAL_DEF)
+	@mkdir -p $(TOP_BUILD)/bumps
+	python3 scripts/bump_sources.py --def $(TOP_FINAL_DEF) --out $(TOP_BUILD)/bumps/flc_top_bumps.toml
+	diff -q $(TOP_BUILD)/bumps/flc_top_bumps.toml $(TOP_BUMPS)
 
 top-early: $(TOP_PLACED_DEF)
 	signoff run $(TOP_SIGNOFF) --early $(TOP_PLACED_DEF)
