@@ -9,25 +9,50 @@ Two revisions are delivered, the base revision and the ECO revision with the epo
 Views
 -----
 
-``make views`` builds the hand-off views of both levels and both revisions from a clean checkout.
-The base revision's views of the top are listed below, and the slice's follow the same pattern under ``build/flc_slice/``.
-The ECO revision's views are in the same places under ``build/eco/``.
+``make handoff`` writes the views of both revisions, those of the base revision to ``build/handoff/base`` and those of the ECO revision to ``build/handoff/eco``.
+``make handoff-base`` and ``make handoff-eco`` write one revision each.
+Each folder holds the files below and ``SHA256SUMS``, the SHA-256 sum of every file in it.
+The second column gives the target that builds each file's source for the base revision, or the folder that it is copied from, and ``make handoff`` copies or writes the file from there.
+The ECO revision's files come from ``make eco-top-layout``, ``make eco-slice-final`` and ``make eco-slice-views`` in the same way.
 
-=================  =============================================================================
-View               File
-=================  =============================================================================
-GDS                ``build/flc_top/final/flc_top.gds``
-LEF abstract       ``build/flc_top/views/flc_top.lef``
-Liberty            ``build/flc_top/views/flc_top_slow.lib``, ``flc_top_typical.lib``, ``flc_top_fast.lib``
-Netlist            ``build/flc_top/views/flc_top.v``
-SPEF               ``build/flc_top/views/flc_top.spef``
-SDC                ``build/flc_top/views/flc_top_func.sdc``, ``flc_top_shift.sdc``
-=================  =============================================================================
+=========================  ====================  =========  ===============================================================
+File                       From                  Corner     Serves
+=========================  ====================  =========  ===============================================================
+``flc_top.gds``            ``make top-final``               Layout of the top with the eight slices merged in
+``flc_top.lef``            ``make handoff``                 Abstract for the chip floorplan and routing
+``flc_top_slow.lib``       ``make handoff``      SS         Timing model of the top in the functional mode
+``flc_top_typical.lib``    ``make handoff``      TT         Timing model of the top in the functional mode
+``flc_top_fast.lib``       ``make handoff``      FF         Timing model of the top in the functional mode
+``flc_top.v``              ``make top-final``               Routed netlist, for LVS, simulation and flat timing
+``flc_top.spef``           ``make top-final``    all three  Extracted parasitics of the top
+``flc_top_func.sdc``       ``constraints/``                 The top's functional constraints, with the port budgets
+``flc_top_shift.sdc``      ``constraints/``                 The top's scan shift constraints
+``flc_slice.gds``          ``make slice-final``             Layout of the slice, as merged into ``flc_top.gds``
+``flc_slice.lef``          ``make slice-views``             Abstract of the slice, as the top was placed with it
+``flc_slice_slow.lib``     ``make slice-views``  SS         Timing model of the slice, as the top was timed with it
+``flc_slice_typical.lib``  ``make slice-views``  TT         Timing model of the slice
+``flc_slice_fast.lib``     ``make slice-views``  FF         Timing model of the slice, as the top was timed with it
+``flc_slice.v``            ``make slice-final``             Routed netlist of the slice, for flat timing
+``flc_slice.spef``         ``make slice-final``  all three  Parasitics of one slice, read under each of its eight instances
+``flc_slice_func.sdc``     ``constraints/``                 The slice's functional constraints
+``flc_slice_shift.sdc``    ``constraints/``                 The slice's scan shift constraints
+=========================  ====================  =========  ===============================================================
 
 The Liberty corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C).
+Each model is written from the routed database and its parasitics in a session of one corner, with the functional constraints read without their ``set_driving_cell`` lines, and the top's models take the slice's model of the same corner.
+The models hold the functional mode only, so the shift mode is timed from the netlists, the parasitics and ``flc_top_shift.sdc``.
+The platform has one set of extraction rules with a single model, so each level has one SPEF, and it serves all three corners.
+The SDC files source the sign-off command's helper ``/opt/signoff/sdc.tcl``, which gives ``at_mean_arrival``.
+
+The port budgets count from the mean clock arrival at the top's own registers, which the models do not carry.
+In the base revision that arrival is 590 ps after the ``clk`` pin and 293 ps after the ``ring_clk`` pin at SS, and 327 ps and 166 ps at FF.
+The neighbours' registers must be clocked at that arrival for the budgets below to hold.
+The models' delay arcs are written without the block's 5% derates, while their setup and hold arcs include them, so the chip's own derates must be applied to the block's instances.
+
+``make views-check`` times the top's slow and fast models as the one instance of a wrapper with the top's functional constraints and compares each port group's worst slack with the routed top's own (``runs/flc_top_views.rst``).
+
 The SRAM macro has only a typical model, so the SRAM timing and power inside every view rest on it and are estimates.
 The block's own timing derates the SRAMs by 10% at the slow and fast corners.
-The SDC views are the block's own constraints by mode and hold the port budgets below.
 
 Placement and ports
 -------------------
@@ -100,8 +125,9 @@ Power and IR drop
 The block's share of the static IR limit is 3% of each rail, 1% inside the slices and 2% in the top's grid.
 The top's grid assumes feeds at the chip's bumps, 50 um apart for each rail, landing on the M9 straps under each bump.
 A coarser bump pitch, or feeds that do not land on those straps, will break the 2% share.
-The expected full-load power at TT is about 188 mW (269 mA at 0.7 V), counting 3 mW for each SRAM at a read every cycle.
-That figure is an estimate from the cell count and the SRAM's typical-only model, and the block's power run replaces it.
+The block's full-load power at TT with the workload's activity is about 142 mW (203 mA at 0.7 V): 22.7 mW of the top's own cells, 2.9 mW of cells in each slice and 3 mW for each of the 32 SRAMs at a read every cycle.
+The sign-off power figures (27.3 mW a slice, 241.2 mW for the block) count each SRAM twice, at its Liberty power and again at the specification's 3 mW, so the IR figures that rest on them are conservative.
+The SRAM figures rest on the macro's typical-only model and are estimates.
 
 What the neighbours must guarantee
 ----------------------------------

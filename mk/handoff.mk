@@ -5,7 +5,13 @@ HANDOFF = $(BUILD)/handoff
 
 handoff: handoff-base handoff-eco
 
+# cell libraries of each corner for the top's timing models, which take the slice's model of the same corner
+HANDOFF_SLOW_CELLS = $(SYNTH_CELL_LIBS)
+HANDOFF_TYPICAL_CELLS = $(subst _SS_,_TT_,$(SYNTH_CELL_LIBS))
+HANDOFF_FAST_CELLS = $(subst _SS_,_FF_,$(SYNTH_CELL_LIBS))
+
 # $(1) folder, $(2) slice results, $(3) slice views, $(4) top results, $(5) slice GDS, $(6) top GDS
+# the platform has one set of extraction rules, so each level's one SPEF serves every corner
 define handoff_views
 rm -rf $(1) && mkdir -p $(1)
 cp $(5) $(3)/flc_slice.lef $(3)/flc_slice_slow.lib $(3)/flc_slice_typical.lib $(3)/flc_slice_fast.lib $(1)/
@@ -18,6 +24,13 @@ cp $(4)/6_final.spef $(1)/flc_top.spef
 TOP_ODB=$(4)/6_final.odb TOP_LEF=$(abspath $(1))/flc_top.lef $(PNR_EXE) -threads $(THREADS) -exit $(TOP_FLOW)/abstract.tcl \
 	> $(1)/abstract.log 2>&1 || { tail -5 $(1)/abstract.log; exit 1; }
 rm $(1)/abstract.log
+for view in slow:'$(HANDOFF_SLOW_CELLS)' typical:'$(HANDOFF_TYPICAL_CELLS)' fast:'$(HANDOFF_FAST_CELLS)'; do \
+	corner=$${view%%:*}; libs=$${view#*:}; \
+	TOP_LIBS="$$libs $(3)/flc_slice_$$corner.lib" TOP_ODB=$(4)/6_final.odb TOP_SPEF=$(4)/6_final.spef TOP_SDC=$(TOP_SDC_FUNC) \
+		TOP_MODEL=$(abspath $(1))/flc_top_$$corner.lib $(PNR_EXE) -threads $(THREADS) -exit $(TOP_FLOW)/views.tcl \
+		> $(1)/$$corner.log 2>&1 || { tail -20 $(1)/$$corner.log; exit 1; }; \
+	rm $(1)/$$corner.log; \
+done
 cd $(1) && sha256sum * > SHA256SUMS
 endef
 
@@ -26,3 +39,50 @@ handoff-base: slice-final slice-views top-final
 
 handoff-eco: eco-slice-final eco-slice-views eco-top-layout
 	$(call handoff_views,$(HANDOFF)/eco,$(ECO_SLICE_RESULTS),$(ECO_SLICE_VIEWS),$(ECO_TOP_RESULTS),$(ECO_SLICE_FINAL_GDS),$(ECO_TOP_FINAL)/flc_top.gds)
+
+# the top's timing model as the one instance of a wrapper with the port budgets, against the routed top
+# each port group's worst slack must agree within the bound, setup at SS and hold at FF
+VIEWS_CHECK ?= $(BUILD)/views-check
+VIEWS_CHECK_MODELS ?= $(HANDOFF)/base
+VIEWS_CHECK_MODEL_SLOW ?= $(VIEWS_CHECK_MODELS)/flc_top_slow.lib
+VIEWS_CHECK_MODEL_FAST ?= $(VIEWS_CHECK_MODELS)/flc_top_fast.lib
+VIEWS_CHECK_RESULTS ?= $(TOP_RESULTS)
+VIEWS_CHECK_SLICE_VIEWS ?= $(SLICE_VIEWS)
+VIEWS_CHECK_BOUND = 2
+
+# $(1) check, $(2) corner, $(3) view corner, $(4) cell libraries, $(5) model
+define views_check_corner
+@test -f $(5) || { echo "FAIL no model at $(5): make handoff writes it"; exit 1; }
+@for frame in mean edge; do \
+	PORT_LIBS='$(4) $(VIEWS_CHECK_SLICE_VIEWS)/flc_slice_$(3).lib' PORT_ODB=$(VIEWS_CHECK_RESULTS)/6_final.odb \
+		PORT_SPEF=$(VIEWS_CHECK_RESULTS)/6_final.spef PORT_SDC=$(TOP_SDC_FUNC) PORT_FRAME=$$frame PORT_CHECK=$(1) \
+		PORT_FIGURES=$(VIEWS_CHECK)/routed_$(1)_$$frame.txt $(PNR_EXE) -threads $(THREADS) -exit $(TOP_FLOW)/port_slack.tcl \
+		> $(VIEWS_CHECK)/routed_$(1)_$$frame.log 2>&1 || { tail -20 $(VIEWS_CHECK)/routed_$(1)_$$frame.log; exit 1; }; \
+done
+@PORT_LIBS='$(4)' PORT_MODEL=$(5) PORT_WORK=$(VIEWS_CHECK) PORT_SDC=$(TOP_SDC_FUNC) PORT_FRAME=edge PORT_CHECK=$(1) \
+	PORT_CORNER=$(2) PORT_BOUND=$(VIEWS_CHECK_BOUND) PORT_FIGURES=$(VIEWS_CHECK)/model_$(1).txt \
+	PORT_ROUTED='$(VIEWS_CHECK)/routed_$(1)_mean.txt $(VIEWS_CHECK)/routed_$(1)_edge.txt' \
+	$(PNR_EXE) -threads $(THREADS) -exit $(TOP_FLOW)/port_slack.tcl > $(VIEWS_CHECK)/model_$(1).log 2>&1; \
+	status=$$?; grep -E '^(views|PASS|FAIL)' $(VIEWS_CHECK)/model_$(1).log || tail -20 $(VIEWS_CHECK)/model_$(1).log; exit $$status
+endef
+
+.PHONY: views-check views-check-fault eco-views-check
+
+views-check:
+	@mkdir -p $(VIEWS_CHECK)
+	$(call views_check_corner,setup,SS,slow,$(HANDOFF_SLOW_CELLS),$(VIEWS_CHECK_MODEL_SLOW))
+	$(call views_check_corner,hold,FF,fast,$(HANDOFF_FAST_CELLS),$(VIEWS_CHECK_MODEL_FAST))
+
+# the same check with the typical model in place of the slow one must fail
+views-check-fault:
+	@mkdir -p $(VIEWS_CHECK)
+	@if $(MAKE) --no-print-directory views-check VIEWS_CHECK=$(VIEWS_CHECK)/fault \
+		VIEWS_CHECK_MODEL_SLOW=$(VIEWS_CHECK_MODELS)/flc_top_typical.lib > $(VIEWS_CHECK)/fault.log 2>&1; then \
+		echo "FAIL the views check passed the typical model as the slow one"; exit 1; \
+	else \
+		grep '^FAIL' $(VIEWS_CHECK)/fault.log; echo "the views check fails on the typical model, as it must"; \
+	fi
+
+eco-views-check:
+	$(MAKE) --no-print-directory views-check VIEWS_CHECK=$(VIEWS_CHECK)/eco VIEWS_CHECK_MODELS=$(HANDOFF)/eco \
+		VIEWS_CHECK_RESULTS=$(ECO_TOP_RESULTS) VIEWS_CHECK_SLICE_VIEWS=$(ECO_SLICE_VIEWS)
