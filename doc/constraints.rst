@@ -62,7 +62,7 @@ Inputs are driven by a BUFx2 (RVT), the cell that the top's own limits name, sin
 Outputs carry 10 fF, which is the 50 um of band wire to the first repeater of the top and one buffer input.
 
 The timing views for the top are written with ``FLC_VIEWS`` set, which leaves out the driving cells.
-The timing model would otherwise count the clock port's driver into every arc.
+The views record (``runs/flc_top_views.rst``) found that this router's ``write_timing_model`` gives byte-identical models with and without the driving cell, and the view scripts leave the driver out anyway, for a timer that would count it into every arc.
 They are written from the routed slice with its extracted parasitics, one session for each of the slow, typical and fast corners, because a session with several corners gives every view the slow clock-to-output.
 
 Exceptions

@@ -162,8 +162,8 @@ A bump is modelled by its pad, 16 um wide, and the rail enters the grid on every
 ======  =====  ===========  =============
 Rail    Bumps  M9 straps    Feed points
 ======  =====  ===========  =============
-VDD     64     39           88
-VSS     64     40           96
+VDD     64     39           792
+VSS     64     40           864
 ======  =====  ===========  =============
 
 Feeding at the bumps, rather than along the whole length of every M9 strap, is what gives the top's share of the IR drop (2%) its meaning.

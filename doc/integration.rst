@@ -2,9 +2,8 @@ Integration notes
 =================
 
 ``flc_top`` is the exact-flow cache of one ingress pipeline, and the chip places four of them.
-It is a hard block of about 420 by 410 um, routed on M2 to M7, with its power grid on M8 and M9.
-It holds eight placements of the hardened slice ``flc_slice`` and 32 SRAMs, and runs on one supply pair (``VDD`` and ``VSS``).
-Two revisions are delivered, the base revision and the ECO revision with the epoch rule, and both have the same outline, pins and views.
+It is a hard block that holds eight placements of the hardened slice ``flc_slice`` and 32 SRAMs, and it runs on one supply pair (``VDD`` and ``VSS``).
+Two revisions are delivered, the base revision and the ECO revision with the epoch rule, and both have the same outline, pins and set of views.
 
 Views
 -----
@@ -45,121 +44,255 @@ The platform has one set of extraction rules with a single model, so each level 
 The SDC files source the sign-off command's helper ``/opt/signoff/sdc.tcl``, which gives ``at_mean_arrival``.
 
 The port budgets count from the mean clock arrival at the top's own registers, which the models do not carry.
-In the base revision that arrival is 590 ps after the ``clk`` pin and 293 ps after the ``ring_clk`` pin at SS, and 327 ps and 166 ps at FF.
+The arrivals of both clocks are given under Clocks.
 The neighbours' registers must be clocked at that arrival for the budgets below to hold.
 The models' delay arcs are written without the block's 5% derates, while their setup and hold arcs include them, so the chip's own derates must be applied to the block's instances.
 
 ``make views-check`` times the top's slow and fast models as the one instance of a wrapper with the top's functional constraints and compares each port group's worst slack with the routed top's own (``runs/flc_top_views.rst``).
 
 The SRAM macro has only a typical model, so the SRAM timing and power inside every view rest on it and are estimates.
-The block's own timing derates the SRAMs by 10% at the slow and fast corners.
+The block's own timing derates the SRAMs by 10% each way.
+The four ``fakeram_256x128`` cells inside each slice are empty in both GDS files, because the platform has no layout for the SRAM.
 
-Placement and ports
--------------------
+Outline and pins
+----------------
 
-The key and result ports are on the west edge, where the parser and the action stage abut the block.
-The engine ports are on the east edge, towards the decision-tree engine across the pipeline.
-The ring ports are on the north edge, and clock, reset and test on the south edge.
+=========================  ===================================================================
+Item                       Value
+=========================  ===================================================================
+Die                        426.546 by 412.020 um, origin at the lower left corner
+Core                       424.386 by 409.860 um, 1.08 um inside the die on every side
+Signal routing             M2 to M7
+Power grid                 M8 and M9 over the whole die
+Abstract blockage          M1 to M9 over the whole die
+Signal pins                689
+=========================  ===================================================================
 
-===========================  =================================================
-Interface                    Budget outside the block (``func``)
-===========================  =================================================
-Keys and results             380 ps input delay, 400 ps output delay
-Engine request and answer    500 ps in and out
-Register ring                45% of the ``ring_clk`` period
-===========================  =================================================
+The chip can route no wire across the block, since the abstract blocks every layer over the outline.
 
+=======  ===================================================  =====  =========================  ======
+Edge     Ports                                                Layer  Span of the pins (um)      Pins
+=======  ===================================================  =====  =========================  ======
+west     ``key_*``, ``res_*``                                 M6     y from 185.0 to 224.8      312
+east     ``eng_*``                                            M6     y from 183.2 to 221.1      130
+north    ``ring_clk``, ``ring_rst_n``, ``ring_node_id``,      M7     x from 133.8 to 319.9      100
+         ``ring_in_*``, ``ring_out_*``
+south    ``clk``, ``rst_n``, ``scan_en``, ``scan_in``,        M7     x from 35.5 to 388.5       147
+         ``scan_out``
+=======  ===================================================  =====  =========================  ======
+
+The key and result ports face the parser and the action stage, which abut the block on the west.
+The engine ports face the decision-tree engine across the pipeline.
+The west and east pins lie within the height of the band of the top's own logic (y from 180.9 to 231.1 um), and the north pins within the middle half of the die width.
 Every top port is registered next to its pin, apart from the ready outputs, which are also gated by the reset.
 
-Clocks and resets
------------------
+Clocks
+------
 
-=================  ===========  ===========  =================================================
-Clock              ``func``     ``shift``    Notes
-=================  ===========  ===========  =================================================
-``clk``            943 ps       10 ns        Core clock
-``ring_clk``       20 ns        10 ns        Register ring, asynchronous to ``clk``
-=================  ===========  ===========  =================================================
+==============  ==========  ==========  ===================  ===================
+Clock           ``func``    ``shift``   Mean arrival at SS   Mean arrival at FF
+==============  ==========  ==========  ===================  ===================
+``clk``         943 ps      10 ns       590 ps               327 ps
+``ring_clk``    20 ns       10 ns       293 ps               166 ps
+==============  ==========  ==========  ===================  ===================
+
+Both modes set a clock uncertainty of 28 ps for setup and 8 ps for hold on both clocks, and derate cell and net delays by 5% early and late.
+``ring_clk`` is asynchronous to ``clk``, and only the ring node crosses between them.
+The mean arrival is the latency that the top's clock tree adds from the pin to the top's own registers, measured on the routed base revision with its SPEF (``runs/flc_top_views.rst``).
+The ECO revision keeps the clock tree, and its arrivals have not been measured.
+
+Resets
+------
 
 ``rst_n`` resets the core and ``ring_rst_n`` the ring node, both active low.
-Either may be asserted at any time without regard to the clocks, alone or together.
-Each must be held for at least 4 ``ring_clk`` periods plus 8 ``clk`` periods, which is 93 ``clk`` cycles and 5 ``ring_clk`` cycles at the functional periods and 12 cycles of each clock in shift.
-Both clocks must run during the reset.
-After ``rst_n`` is released the block sweeps its cache and raises ``key_ready`` within 300 cycles.
-After ``ring_rst_n`` is released the node takes flits from the third ``ring_clk`` cycle.
+Either may be asserted at any time without regard to the clocks, alone or together, and each is released through a synchronizer in its own domain.
 A reset of one domain leaves the other running.
+
+==============  =========  ==================================================  ===========================================================
+Reset           Domain     Minimum length                                      After release
+==============  =========  ==================================================  ===========================================================
+``rst_n``       Core       4 ``ring_clk`` periods plus 8 ``clk`` periods       ``eng_rsp_ready`` rises within 5 ``clk`` cycles, and ``key_ready`` when the cache sweep ends, within 300 cycles
+``ring_rst_n``  Ring       4 ``ring_clk`` periods plus 8 ``clk`` periods       The node takes flits from the third ``ring_clk`` cycle
+==============  =========  ==================================================  ===========================================================
+
+At the functional periods the minimum length is 93 ``clk`` cycles and 5 ``ring_clk`` cycles, and in shift 12 cycles of each clock.
+The length is counted in edges of both clocks, so both clocks must run during the reset.
+The ready outputs fall in the instant a reset asserts, and no port accepts a transfer in the first cycle after ``rst_n`` is released.
+
+Port budgets
+------------
+
+Each budget is the time outside the block in the functional mode, from a neighbour's register clocked at the mean arrival to the pin for an input, and from the pin to the neighbour's register for an output.
+
+======================================  =====  ============  ===========  ===========
+Interface                               Edge   Clock         Inputs       Outputs
+======================================  =====  ============  ===========  ===========
+Key and result links                    west   ``clk``       380 ps       400 ps
+Engine request and response             east   ``clk``       500 ps       500 ps
+Register ring and ``ring_node_id``      north  ``ring_clk``  9,000 ps     9,000 ps
+``scan_en`` and chains 0 to 69          south  ``clk``       377 ps       377 ps
+Chains 70 and 71                        south  ``ring_clk``  8,000 ps     8,000 ps
+======================================  =====  ============  ===========  ===========
+
+The ring's budget is 45% of its period and the test ports' 40% of the clock's.
+In shift every data port has 4,000 ps in and out, 40% of the 10 ns period, on the clock of its registers.
+Every minimum delay is 0, so the block meets hold against a neighbour whose register launches right at the mean arrival.
+Inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver, and every port with a load of 4 fF.
+``rst_n`` and ``ring_rst_n`` have no budget, because they assert asynchronously, and inside the block each is bounded to one period of its own clock.
 
 Straps, tie-offs and test
 -------------------------
 
 ``ring_node_id[3:0]`` is a strap that gives the node's address on the ring.
-It must be tied to a constant, distinct from every other node on the same ring.
+It must be distinct from every other node on the same ring and must not change while ``ring_rst_n`` is released.
 In functional use ``scan_en`` is tied or driven to 0, and ``scan_in`` may be tied to 0.
 No other input may be left open.
 
-The block has 72 scan chains, shifted at 100 MHz with ``scan_en`` high.
-Every clock gate in the block is open while ``scan_en`` is high.
+Scan chains
+~~~~~~~~~~~
 
-=============  ==================  =========================================
-Chains         Clock               Contents
-=============  ==================  =========================================
-0 to 55        ``clk``             Slice ``s`` on chains 7s to 7s+6
-56 to 69       ``clk``             The top's own logic
-70 and 71      ``ring_clk``        The ring node
-=============  ==================  =========================================
+The block has 72 scan chains, one clock domain each, on the ports ``scan_in[71:0]`` and ``scan_out[71:0]``.
+Every flop is on a chain apart from the first stages of the synchronizers and the two reset synchronizers.
 
-Each chain holds at most about 600 flops.
-Exact lengths are fixed when the chains are stitched after the first placement, and are listed beside the views as ``flc_top_chains.txt``.
-The kit's scan flop has only an inverted output, so a chain may invert its data, and the list gives each chain's length and polarity.
+=============  ============  ===========================  ===================================================
+Chains         Clock         Flops                        Length in the base revision
+=============  ============  ===========================  ===================================================
+0 to 55        ``clk``       slice ``s`` on 7s to 7s+6    592 on 7s to 7s+5, 586 on 7s+6
+56 to 68       ``clk``       the top's own logic          622
+69             ``clk``       the top's own logic          618
+70             ``ring_clk``  the ring node                68
+71             ``ring_clk``  the ring node                67, inverting
+=============  ============  ===========================  ===================================================
 
-Power-save state
-----------------
+Chains are shifted with ``scan_en`` at 1 and both clocks at the 10 ns shift period, and every clock gate in the block is open while ``scan_en`` is 1.
+A chain moves one bit at each rising edge of its clock, so a bit reaches ``scan_out`` as many edges after it enters as the chain has flops.
+The kit's scan flop has only an inverted output, so a chain inverts its data when it holds an odd count of flops and inverters.
+Capture runs at the functional periods with ``scan_en`` at 0, and there is no separate capture mode.
 
-In the line card's power-save state both clocks keep running and the ports are idle, with no key offered, no engine traffic and no ring flit.
-The block then closes its clock gates down to the slices and units, and its standard-cell power is at most 15% of its power at full load.
-The block needs no reset, no supply switching and no retention to enter or leave this state, and takes keys again in the first cycle they are offered.
-
-Power and IR drop
------------------
-
-The block's share of the static IR limit is 3% of each rail, 1% inside the slices and 2% in the top's grid.
-The top's grid assumes feeds at the chip's bumps, 50 um apart for each rail, landing on the M9 straps under each bump.
-A coarser bump pitch, or feeds that do not land on those straps, will break the 2% share.
-The block's full-load power at TT with the workload's activity is about 142 mW (203 mA at 0.7 V): 22.7 mW of the top's own cells, 2.9 mW of cells in each slice and 3 mW for each of the 32 SRAMs at a read every cycle.
-The sign-off power figures (27.3 mW a slice, 241.2 mW for the block) count each SRAM twice, at its Liberty power and again at the specification's 3 mW, so the IR figures that rest on them are conservative.
-The SRAM figures rest on the macro's typical-only model and are estimates.
+``make scan-top`` traces every chain of the stitched netlist, writes each chain's length and polarity to ``build/scan/flc_top/CHAINS.txt``, and shifts a random pattern through all 72 chains in simulation (``runs/scan_shift.rst``).
+``make eco-scan-top`` does the same for the ECO revision and writes ``build/eco/scan/flc_top/CHAINS.txt``.
+These lists are not part of the views.
+Capture has not been simulated and stuck-at coverage has not been measured.
 
 What the neighbours must guarantee
 ----------------------------------
 
 The engine must take requests over the valid/ready link and answer every request exactly once, within 24 ``clk`` cycles of its transfer, in any order and with the request's tag.
-It must hold an answer until it is taken.
+It must offer each answer within that time whether or not ``eng_rsp_ready`` is high, and hold it until it is taken.
 The block offers at most one request every two cycles, and takes every answer in the cycle it is offered while the core is out of reset.
-The engine need not be reset with the core, since answers to requests made before a core reset are dropped.
+The engine need not be reset with the core, since answers to requests made before a core reset are taken after the release and dropped.
 
 The parser must never drive ``key_valid`` as ``2'b10``, must put the older key on lane 0, and must hold a key until it is taken.
 The action stage may drive ``res_ready`` in any pattern.
-The control plane must change the engine's rules before it writes ``CTRL.FLUSH``, since keys that follow the flush are answered under the rules in force at the write.
+The ring carries one flit per ``ring_clk`` cycle without back-pressure, and the node delays every flit by two ``ring_clk`` cycles.
+
+Flush and epoch from software
+-----------------------------
+
+Software reaches the registers over the ring at the node's address, and ``doc/interface.rst`` gives the register map and the exact behaviour.
+A ``FLUSH`` or an ``EPOCH`` write retires the results of the old ACL rules, so software must change the engine's rules before it writes either of them.
+``EPOCH`` and ``STATUS`` bit 3 exist only in the ECO revision.
+
+==================  ===============================================  ===============================================
+Step                Flush, both revisions                            Epoch change, ECO revision
+==================  ===============================================  ===============================================
+Write only while    ``CORE_READY`` is 1 and ``FLUSH_BUSY`` is 0      ``CORE_READY`` is 1 and ``EPOCH_BUSY`` is 0
+Write               1 to ``CTRL`` bit 0                              The new value to ``EPOCH`` bits ``[1:0]``
+Poll                ``STATUS`` until ``FLUSH_BUSY`` is 0             ``STATUS`` until ``EPOCH_BUSY`` is 0
+Then read           Nothing more is needed                           ``EPOCH``, which shows the written value unless a reset came in between
+==================  ===============================================  ===============================================
+
+A write at any other time is ignored, and an accepted write already shows as busy in the next ``STATUS`` read.
+Either command stops key intake within 3 ``ring_clk`` periods plus 8 ``clk`` periods of the write flit's arrival.
+While it runs ``key_ready`` is low, results of keys taken before the write keep coming, and a packet parked on a miss that was requested before the write gets the old answer.
+Every key taken after intake resumes is answered under the rules in force at the write or later.
+
+``EPOCH`` reads the core's epoch through a mirror in the ring domain, never the written value, and reads 0 while ``CORE_READY`` is 0.
+The mirror follows a change of the core's epoch within 3 to 5 ``ring_clk`` periods, and while ``EPOCH_BUSY`` is 1 it shows either the old epoch or the new one.
+An epoch change drains the block without sweeping the cache, unless the written value has been the core's epoch since the last sweep, the current value included.
+That write also sweeps the cache, as a flush does, and ``FLUSHES`` counts it, so three changes to unused values can follow a sweep before the next one sweeps.
+A ``FLUSH`` and an ``EPOCH`` write that are pending together run one after the other, the flush first.
+
+The rules after a reset are the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Reset
+     - Flush
+     - Epoch change
+   * - ``ring_rst_n`` alone
+     - A ``FLUSH`` that the core has not yet seen is lost, and one already running completes. Software writes ``FLUSH`` again unless it saw ``FLUSH_BUSY`` fall before the reset
+     - ``EPOCH`` is kept, and ``EPOCH_BUSY`` covers a change that the reset cut off. Software waits until ``CORE_READY`` is 1 and ``EPOCH_BUSY`` is 0, reads ``EPOCH``, and writes the wanted value again if ``EPOCH`` differs from it
+   * - ``rst_n`` alone
+     - A pending ``FLUSH`` is dropped, and the sweep after the reset empties the cache, so no ``FLUSH`` is needed. Software writes nothing until ``CORE_READY`` is 1
+     - A pending change is dropped and the epoch is 0. Software writes the wanted value again once ``CORE_READY`` is 1
+   * - Both
+     - As for ``rst_n`` alone
+     - As for ``rst_n`` alone
+
+``SCRATCH`` is cleared by a ring reset and by nothing else in the block, so a value that software keeps there shows whether a ring reset has occurred.
+
+Power-save state
+----------------
+
+In the line card's power-save state both clocks keep running and the ports are idle, with no key offered, no engine traffic and no ring flit.
+The block then closes its clock gates down to the slices and units, and its standard-cell power must be at most 15% of its power at full load, which the routed base revision meets at 7.8% (``runs/idle_power.rst``).
+The block needs no reset, no supply switching and no retention to enter or leave this state.
+``key_ready`` stays high in it, so the first key offered afterwards is taken.
+
+Power and IR drop
+-----------------
+
+The supply pins are the grid's M9 straps, which run north to south over the whole die height (y from 1.071 to 410.949 um).
+Each strap is 1.6 um wide, the straps of each rail are 10.8 um apart, and those of the two rails alternate 5.4 um apart, with 39 of ``VDD`` (the first at x = 7.68 um) and 40 of ``VSS`` (the first at x = 2.28 um).
+
+The block's share of the static IR limit is 3% of each rail, 1% inside the slices and 2% in the top's grid.
+The top's grid assumes that the chip feeds each rail at bumps on a 50 um grid, with the grid of ``VSS`` offset from that of ``VDD`` by 25 um in x and in y, so the two rails form a checkerboard centred on the die.
+Each bump is modelled as a pad 16 um wide, and the rail enters on every M9 strap of that rail under the pad, at points 1.6 um apart along the strap over the pad's length.
+``scripts/bump_sources.py`` places the bumps on the routed DEF (``build/flc_top/final/flc_top.def``) and writes the points into ``signoff/flc_top_bumps.toml`` (``make top-bumps``), which the sign-off configurations of both revisions include.
+
+======  ========  ==============================  ==============================  ==========  ===========
+Rail    Bumps     Centres in x (um)               Centres in y (um)               Straps      Feed points
+======  ========  ==============================  ==============================  ==========  ===========
+VDD     8 by 8    25.77 to 375.77, 50 apart       18.51 to 368.51, 50 apart       88          792
+VSS     8 by 8    50.77 to 400.77, 50 apart       43.51 to 393.51, 50 apart       96          864
+======  ========  ==============================  ==============================  ==========  ===========
+
+The Straps column counts the straps under the pads, summed over the bumps of the rail, and each of them takes nine feed points.
+
+With these feeds the routed base revision drops 1.63% on ``VDD`` and 1.78% on ``VSS`` in the top (``runs/flc_top_signoff.rst``).
+A coarser bump pitch, or feeds that do not land on those straps, will break the 2% share.
+
+The block's full-load power at TT with the workload's activity is about 142 mW (203 mA at 0.7 V): 22.7 mW of the top's own cells, 2.9 mW of cells in each slice and 3 mW for each of the 32 SRAMs at a read every cycle.
+The sign-off power figures (27.3 mW a slice, 241.2 mW for the block) count each SRAM twice, at its Liberty power and again at the specification's 3 mW, so the IR figures that rest on them are conservative.
+The SRAM figures, and the IR figures built on them, rest on the macro's typical-only model and are estimates.
 
 ECO revision
 ------------
 
-The ECO revision adds a 2-bit epoch, so that an ACL change can retire old results without flushing the whole cache.
-No port changes, and the outline, pins, power grid and clock tree are those of the base revision.
+The ECO revision adds a 2-bit epoch, so that an ACL change can retire old results without sweeping the whole cache.
+It is made by scripts on the routed databases of both levels, and it keeps the base revision's outline, pins, macros, power grid and clock tree.
 
-=====================  ==================================  ==================================================
-Item                   Base revision                       ECO revision
-=====================  ==================================  ==================================================
-Register 0x10          Reserved, reads 0, writes ignored   ``EPOCH``, 2 bits, read and write
-Hit rule               Key match on a valid entry          Key match on a valid entry of the current epoch
-Change of ACL rules    ``CTRL.FLUSH`` (full sweep)         ``EPOCH`` write, or ``CTRL.FLUSH``
-Views                  ``build/handoff/base``              ``build/handoff/eco``
-=====================  ==================================  ==================================================
+================================  ==================================  ==================================================
+Item                              Base revision                       ECO revision
+================================  ==================================  ==================================================
+Ports and pins                    689 signal pins                     The same ports at the same places
+Register 0x10                     Reserved, reads 0, writes ignored   ``EPOCH``, 2 bits, read and write
+``STATUS`` bit 3                  Reads 0                             ``EPOCH_BUSY``
+Hit rule                          Key match on a valid entry          Key match on a valid entry written under the current epoch
+Change of ACL rules               ``CTRL.FLUSH`` (full sweep)         ``EPOCH`` write, or ``CTRL.FLUSH``
+Stash of each slice               Cleared by a sweep                  Also cleared when the epoch changes
+Slice input ``ctl_spare[1:0]``    Tied low                            The core's epoch
+Slice chain lengths               586 to 592                          589 to 592 (``runs/flc_slice_eco.rst``)
+Views                             ``build/handoff/base``              ``build/handoff/eco``
+================================  ==================================  ==================================================
 
-An ``EPOCH`` write stops intake, drains the lookups and the misses in flight, and resumes without sweeping the cache.
-A lookup that finds its key under another epoch counts as a miss, and the entry is free for a later insert.
-A write of a value that has been used since the last sweep runs a full flush first.
-The interface document's section on the ECO revision gives the exact register and status behaviour.
-The control plane must change the engine's rules before it writes ``EPOCH``, as before a ``FLUSH``.
+Every inserted entry carries the epoch under which it was written, and a lookup that finds its key under another epoch counts as a miss and leaves the slot free for a later insert.
+The flush behaves as in the base revision.
+The new flops of the ECO revision join existing chains, so its chain lengths are those of its own ``CHAINS.txt``.
 
-``make handoff`` writes the views of both revisions: the GDS, abstract LEF and netlist of each level, the slice's Liberty at the slow, typical and fast corners, the extracted SPEF of each level, and the SDC of both modes.
+The two views folders hold the same files, the top's Liberty models included.
+The SDC files are the same in both, and every other file is written from the revision's own databases.
+``make eco-views-check`` runs the wrapper check on the ECO revision's models, and no run of it is recorded yet.
