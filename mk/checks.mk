@@ -51,3 +51,23 @@ flat-timing-fault:
 	else \
 		grep -h '^FAIL' $(BUILD)/flat_timing_fault/setup.log; \
 	fi
+
+# drc of the final tops with other seeds, which draw other windows of the die, and the windows checked in all
+DRC_SEEDS ?= 1 2
+DRC_SEED_RUNS = $(BUILD)/drc-seeds
+
+.PHONY: drc-seeds eco-drc-seeds drc-windows
+
+drc-seeds: top-final
+	for seed in $(DRC_SEEDS); do \
+		signoff run signoff/flc_top.toml --only drc --seed $$seed -j $(THREADS) --out $(DRC_SEED_RUNS)/base-seed$$seed || exit 1; \
+	done
+
+eco-drc-seeds: eco-top-layout
+	for seed in $(DRC_SEEDS); do \
+		signoff run signoff/flc_top_eco.toml --only drc --seed $$seed -j $(THREADS) --out $(DRC_SEED_RUNS)/eco-seed$$seed || exit 1; \
+	done
+
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py --def $(TOP_FINAL_DEF) $(BUILD)/signoff/flc_top $(wildcard $(DRC_SEED_RUNS)/base-seed*)
+	$(PYTHON_EXE) scripts/drc_windows.py --def $(ECO_TOP_FINAL)/flc_top.def $(BUILD)/signoff/flc_top_eco $(wildcard $(DRC_SEED_RUNS)/eco-seed*)
