@@ -2,7 +2,7 @@ Design review
 =============
 
 The architecture plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets.
-Rows 1 to 12 are the faults found then, rows 13 to 16 come from a second reading of the fixed plan, and row 17 was found while the reference model was written.
+Rows 1 to 12 are the faults found then, rows 13 to 16 come from a second reading of the fixed plan, row 17 was found while the reference model was written, and row 18 concerns the ECO revision's ``EPOCH`` register.
 Every fix is part of the specification.
 Runs are those of the top-level testbench, and model properties are those of the message model and the pipeline model described in the models document.
 
@@ -93,12 +93,17 @@ Runs are those of the top-level testbench, and model properties are those of the
    * - 16
      - The top's IR check states no load for the eight slices.
      - medium
-     - Sign-off takes a hardened block's power from its own sign-off run by default, which includes its four SRAMs at 3 mW each and its cells. The top's IR run must report a total current that includes all eight slices.
-     - To be confirmed at the first top IR run.
+     - Sign-off takes a hardened block's power from its own sign-off run by default, which includes its four SRAMs and its cells. The top's IR run must report a total current that includes all eight slices.
+     - The top's power run counts each slice at its own run's 27.3 mW. That figure counts each SRAM at its Liberty power plus the specification's 3 mW, so the IR figures are conservative (the standard-cell idle power record reconciles the parts).
    * - 17
      - The way hash as first written turned bytes ``j`` and ``j+8`` of the key by the same amount in every way, so flows whose keys differ by one byte value repeated in both places (a port byte and an address byte moving together) share every index and overflow a slice after twelve of them.
      - medium
      - Bytes 8 to 12 are turned one to five places further, so that no two key bytes are turned alike in every way.
      - Reference model tests of the hash and of displacement chains. Run ``capacity``, which builds its shared-index keys from the fixed hash.
+   * - 18
+     - In the ECO revision a ring reset after the core has copied an ``EPOCH`` write's value, but before it has taken it, clears ``EPOCH`` and ``EPOCH_BUSY`` while the core goes on and takes the value. Software then reads ``EPOCH`` as 0 while the core uses another epoch, and can write ``EPOCH`` again while the old change runs, and the core's acknowledge of the old change is taken for the new write, whose value the core never takes.
+     - high
+     - ``EPOCH`` reads a copy of the core's epoch that the ring node keeps through two-stage synchronizers and a register that loads only when two samples agree. The core exports a level that is 1 while a change runs, and ``EPOCH_BUSY`` includes it. The request stays up until the copy shows the written value. The ring reset leaves the written value and the synchronizers from the core running.
+     - ECO revision run ``epoch_ring_reset``, with a ring reset in every ``ring_clk`` cycle of an ``EPOCH`` write, with and without a sweep. Reference model tests of the ``EPOCH`` handshake in every order of events.
 
 These cases were worked through and held: hits spread over the slices at two per cycle, both lanes on one slice, back-to-back misses of one flow, answers out of order, a lookup that meets a displacement under the snapshot rule, the hit latency of 11 of 16 cycles, the slice outline at 52%, the macro columns and their flips, the die size, the pin counts, the stage timing estimates at SS, idle power, and the cell count of the epoch change.

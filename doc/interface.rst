@@ -280,23 +280,36 @@ Everything above holds for it, with the changes below.
 Address  Name                 Access  Contents
 =======  ===================  ======  =================================================================
 0x02     ``STATUS``           RO      As in the base, and bit 3 ``EPOCH_BUSY``
-0x10     ``EPOCH``            RW      Bits ``[1:0]``: the epoch last written and accepted. Other bits read 0
+0x10     ``EPOCH``            RW      Bits ``[1:0]``: the core's epoch as the ring node sees it, 0 while ``CORE_READY`` is 0. Other bits read 0. A write of bits ``[1:0]`` asks for a change of epoch
 =======  ===================  ======  =================================================================
 
-``EPOCH`` is cleared by the ring reset, and while ``CORE_READY`` is 0, so it reads 0 after either reset.
-A write to ``EPOCH`` while ``CORE_READY`` is 0 or ``EPOCH_BUSY`` is 1 is ignored.
-Otherwise the write stores bits ``[1:0]`` and sets ``EPOCH_BUSY``, which stays 1 until the core has taken the new epoch.
+Epoch register
+~~~~~~~~~~~~~~
+
+``EPOCH`` reads a copy of the core's epoch that the ring node keeps in the ring domain, and never the written value itself.
+The copy follows a change of the core's epoch on the third or fourth ``ring_clk`` edge after the first edge that follows the change, which is 3 to 5 ``ring_clk`` periods (at most 100 ns) later, and it never shows a value between the old epoch and the new one.
+Whenever ``CORE_READY`` is 1 and ``EPOCH_BUSY`` is 0, ``EPOCH`` equals the epoch under which the core looks up and inserts, apart from the few ``ring_clk`` cycles in which a core reset has not yet reached ``CORE_READY``.
+While ``EPOCH_BUSY`` is 1, ``EPOCH`` reads either the epoch from before the change or the new one.
+
+A write to ``EPOCH`` is accepted only while ``CORE_READY`` is 1 and ``EPOCH_BUSY`` is 0, and is ignored otherwise.
+An accepted write holds bits ``[1:0]`` for the core and sets ``EPOCH_BUSY``, so a ``STATUS`` read in the next flit shows it.
+``EPOCH_BUSY`` stays 1 until the core has taken the value and ``EPOCH`` shows it.
+It is also 1 while the core runs an epoch change whose request a ring reset has dropped.
+
+Epoch change
+~~~~~~~~~~~~
 
 The core's epoch is 0 after the core reset.
 An accepted ``EPOCH`` write stops key intake within 3 ``ring_clk`` periods plus 8 ``clk`` periods of the flit's arrival, as a flush does.
 The block then waits until no lookup and no miss is in flight, marks every requested entry stale, waits for the insert of every answered entry to finish and frees answered and filled entries.
-If the written value has been the core's epoch at any time since the last sweep, the current value included, the slices are swept as in a flush and ``FLUSHES`` counts it.
+The core then takes the written value as its epoch.
+If the written value has been the core's epoch at any time since the last sweep, the current value included, the slices are then swept as in a flush and ``FLUSHES`` counts it.
 Otherwise nothing is swept.
-The core then takes the written value as its epoch, resumes intake and clears ``EPOCH_BUSY``.
+Intake resumes once the change, and its sweep if there is one, has ended.
 A ``FLUSH`` and an ``EPOCH`` write that are both pending are run one after the other, flush first, each with its own stop of intake, and intake can resume for a few cycles between them.
 The ``EPOCH`` write is judged against the epochs used since the flush's sweep, so a write of the present value still sweeps a second time.
 
-From then on a lookup hits only an entry that was written under the present epoch.
+Once the core has taken the new epoch, a lookup hits only an entry that was written under it.
 An entry written under another epoch counts as a miss, and its slot is free for a later insert.
 Each slice clears its stash in the cycle after it sees a new epoch, since every stash entry then belongs to an older one.
 A packet parked on a requested entry at the write still gets that entry's answer, which is not inserted.
@@ -305,3 +318,79 @@ Every key accepted after intake resumes gets the class of rules in force at the 
 In the slice, ``ctl_spare[1:0]`` carries the core's epoch and ``ctl_spare[3:2]`` stays tied low.
 The top changes ``ctl_spare`` only while no lookup or insert is in the slice.
 Every word that the insert engine writes carries the epoch in its bits ``[125:124]``.
+
+Handshake and resets
+~~~~~~~~~~~~~~~~~~~~
+
+The handshake between the ring node and the core passes through the phases below, for a write of the value W at the epoch E.
+The last column gives the outcome of a ring reset that asserts in the phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 35 7 9 9 27
+
+   * - Phase
+     - Ring node and core
+     - Core's epoch
+     - ``EPOCH``
+     - ``EPOCH_BUSY``
+     - Ring reset in this phase
+   * - Write accepted
+     - The node holds W and raises its request, which the core has not yet seen
+     - E
+     - E
+     - 1
+     - The write is lost and the core keeps E. After the reset ``EPOCH`` reads E and ``EPOCH_BUSY`` 0
+   * - Request seen
+     - The core copies W into its own register and stops intake, within the bound above unless a flush is running
+     - E
+     - E
+     - 1
+     - The core completes the change without an acknowledge. After the reset ``EPOCH_BUSY`` is 1 until the change has ended and ``EPOCH`` shows W
+   * - Drain
+     - The block drains lookups and misses and updates the pending-miss table
+     - E
+     - E
+     - 1
+     - As for a reset in the phase before
+   * - Taken
+     - The core's epoch becomes W, and the slices use it from then on. The core raises its acknowledge at once, or at the end of the sweep
+     - W
+     - E, then W
+     - 1
+     - The core keeps W and completes any sweep. After the reset ``EPOCH`` reads W, and ``EPOCH_BUSY`` is 1 until the sweep has ended
+   * - Acknowledge
+     - The node sees the acknowledge with ``EPOCH`` showing W and drops its request
+     - W
+     - W
+     - 1
+     - The core keeps W. After the reset ``EPOCH`` reads W and ``EPOCH_BUSY`` 0
+   * - Busy falling
+     - The core sees the request fall and drops its acknowledge, and the node sees the acknowledge fall
+     - W
+     - W
+     - 1, then 0
+     - As for a reset in the phase before
+
+The ring reset drops the node's request, but it leaves the written value and every synchronizer from the core into the ring running.
+So from the first flit that the node takes after the reset, ``CORE_READY``, ``EPOCH_BUSY`` and ``EPOCH`` describe the core by the rules above, and a change that the reset cut off shows as busy until it has ended.
+This holds because the reset lasts at least 4 ``ring_clk`` periods plus 8 ``clk`` periods, which is longer than the core needs to see the request fall and the ring needs to see a change that the core started before that.
+The core can still see the request in its first few ``clk`` cycles of a ring reset, and then takes the written value as in the second row.
+
+A core reset drops the change in any phase and sets the core's epoch to 0.
+As for ``FLUSH``, ``STATUS`` shows ``CORE_READY`` 0 and ``EPOCH_BUSY`` 0 within 4 ``ring_clk`` cycles of the assertion, and ``EPOCH`` reads 0 from then on until a later write has been taken.
+
+=======================  ====================================================================================================
+Reset                    Effect in the ECO revision
+=======================  ====================================================================================================
+``rst_n`` alone          As in the base. An ``EPOCH`` write is dropped as described above, and the core's epoch becomes 0
+``ring_rst_n`` alone     As in the base. ``SCRATCH`` clears and ``EPOCH`` does not. An ``EPOCH`` write ends as the table of phases gives
+Both                     Both of the above
+=======================  ====================================================================================================
+
+Software changes the epoch as follows:
+
+* It changes the engine's rules, then writes ``EPOCH`` while ``STATUS`` shows ``CORE_READY`` 1 and ``EPOCH_BUSY`` 0.
+* It reads ``STATUS`` until ``EPOCH_BUSY`` is 0, and then reads ``EPOCH``, which holds the value written unless a reset came in between.
+* After a ring reset it waits until ``CORE_READY`` is 1 and ``EPOCH_BUSY`` is 0, reads ``EPOCH``, and writes the wanted value again if ``EPOCH`` differs from it.
+* After a core reset the epoch is 0 and the cache has been swept, and software writes the wanted value again once ``CORE_READY`` is 1.

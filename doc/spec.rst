@@ -484,6 +484,30 @@ The moving entry gets no epoch term.
 It only exists while the insert engine runs, and an ``EPOCH`` write waits for every insert to finish before the slices see the new value.
 An update in place and a move write back words that were read under the present epoch, so every word that the insert engine writes carries the present epoch.
 
+The top's part of the change adds the ``EPOCH`` register and its handshake to the ring node and the flush control.
+The request and the acknowledge are four-phase levels as for ``FLUSH``, and the written value is held data that the core takes only while it sees the request.
+``EPOCH`` reads a copy of the core's epoch in the ring domain, so that it always shows the epoch in use, across a ring reset too.
+The core exports ``epoch_changing``, which is 1 from the start of a change until the change has ended, its sweep included, and ``EPOCH_BUSY`` covers it.
+The copy takes the core's two epoch bits and ``epoch_changing`` together, and only when two synchronized samples in a row agree, so that it never shows bits that their synchronizers resolved in different cycles.
+The ring node keeps its request up until the acknowledge is back and the copy shows the written value.
+The copy and the change level add 13 registers at the top:
+
+==================================  ============  ====  ========================================================
+Register                            Domain        Bits  Use
+==================================  ============  ====  ========================================================
+``u_flush_control.epoch_changing``  ``clk``       1     1 while an epoch change runs
+``u_ring_node.u_core_epoch_sync``   ``ring_clk``  4     Two stages for each bit of the core's epoch
+``u_ring_node.u_changing_sync``     ``ring_clk``  2     Two stages for ``epoch_changing``
+``u_ring_node.epoch_sample``        ``ring_clk``  2     The synchronized epoch one cycle earlier
+``u_ring_node.changing_sample``     ``ring_clk``  1     The synchronized ``epoch_changing`` one cycle earlier
+``u_ring_node.epoch_mirror``        ``ring_clk``  2     The copy that ``EPOCH`` reads
+``u_ring_node.changing_mirror``     ``ring_clk``  1     The copy of ``epoch_changing`` that ``EPOCH_BUSY`` reads
+==================================  ============  ====  ========================================================
+
+The three first stages stay out of the scan chains, like every other synchronizer's.
+None of the ring node's synchronizers from the core take the ring reset, and neither does the held value, so that ``STATUS`` and ``EPOCH`` are right in the first cycle in which the node takes a flit after a ring reset.
+They follow registers of the core, so they are known within 4 ``ring_clk`` cycles once the core reset has acted, which the minimum reset length covers.
+
 Floorplan
 ---------
 

@@ -1,6 +1,6 @@
 --- a/rtl/flc_flush_control.sv
 +++ b/rtl/flc_flush_control.sv
-@@ -4,6 +4,10 @@
+@@ -4,6 +4,11 @@
  
    input  logic       flush_request,
    output logic       flush_ack,
@@ -8,10 +8,11 @@
 +  input  logic [1:0] epoch_value,
 +  output logic       epoch_ack,
 +  output logic [1:0] epoch,
++  output logic       epoch_changing,
  
    input  logic       ingress_idle,
    input  logic [7:0] port_idle,
-@@ -34,6 +38,14 @@
+@@ -34,6 +39,14 @@
    logic [3:0] settle_count;
    logic       request_sync;
    logic       slices_busy;
@@ -26,7 +27,7 @@
  
    flc_sync u_request_sync (
      .clk      (clk),
-@@ -42,14 +54,50 @@
+@@ -42,14 +55,51 @@
      .sync_out (request_sync)
    );
  
@@ -74,10 +75,17 @@
        settle_count <= 4'd0;
        core_ready <= 1'b0;
 +      epoch_run <= 1'b0;
++      epoch_changing <= 1'b0;
      end else begin
        case (state)
          SETTLE: begin
-@@ -67,10 +115,14 @@
+@@ -62,15 +112,22 @@
+           if (!slices_busy) begin
+             state <= RUN;
+             core_ready <= 1'b1;
++            epoch_changing <= 1'b0;
+           end
+         end
          RUN: begin
            if (request_sync & ~flush_ack) begin
              state <= DRAIN;
@@ -85,6 +93,8 @@
 +          end else if (epoch_start) begin
 +            state <= DRAIN;
 +            epoch_run <= 1'b1;
++            // held until the change has ended, sweep included, so that the ring shows a change that its reset cut off
++            epoch_changing <= 1'b1;
            end
          end
          DRAIN: begin
@@ -93,7 +103,7 @@
              state <= MARK;
            end
          end
-@@ -83,8 +135,12 @@
+@@ -83,8 +140,13 @@
            end
          end
          RELEASE: begin
@@ -101,13 +111,14 @@
            settle_count <= 4'd0;
 +          if (epoch_pass) begin
 +            state <= RUN;
++            epoch_changing <= 1'b0;
 +          end else begin
 +            state <= SETTLE;
 +          end
          end
          default: begin
            state <= SETTLE;
-@@ -95,20 +151,42 @@
+@@ -95,20 +157,42 @@
  
    assign flush_done = (state == SWEEP) & ~slices_busy & core_ready;
  
@@ -155,17 +166,19 @@
  endmodule
 --- a/rtl/flc_ring_node.sv
 +++ b/rtl/flc_ring_node.sv
-@@ -20,6 +20,9 @@
+@@ -20,6 +20,11 @@
    output logic             snapshot_request,
    input  logic             flush_ack,
    input  logic             snapshot_ack,
 +  output logic             epoch_request,
 +  output logic [1:0]       epoch_value,
 +  input  logic             epoch_ack,
++  input  logic [1:0]       epoch,
++  input  logic             epoch_changing,
    input  logic             core_ready,
    input  logic [6:0][31:0] snapshot
  );
-@@ -28,6 +31,7 @@
+@@ -28,6 +33,7 @@
    localparam logic [7:0]  ADDRESS_CTRL = 8'h01;
    localparam logic [7:0]  ADDRESS_STATUS = 8'h02;
    localparam logic [7:0]  ADDRESS_SCRATCH = 8'h03;
@@ -173,53 +186,105 @@
    localparam logic [31:0] ID_VALUE = 32'h464C4301;
  
    logic        in_valid;
-@@ -44,6 +48,9 @@
+@@ -44,6 +50,17 @@
    logic        core_ready_sync;
    logic        flush_busy;
    logic        snapshot_busy;
 +  logic        epoch_ack_sync;
 +  logic        epoch_busy;
 +  logic        epoch_write;
++  logic [1:0]  epoch_sync;
++  logic        changing_sync;
++  logic [1:0]  epoch_sample;
++  logic        changing_sample;
++  logic        samples_agree;
++  logic [1:0]  epoch_mirror;
++  logic        changing_mirror;
++  logic        epoch_shown;
    logic        addressed;
    logic        control_write;
    logic [31:0] read_value;
-@@ -75,9 +82,17 @@
+@@ -68,16 +85,56 @@
+   end
+ 
+   // handshakes with the core
++  // no synchronizer from the core takes the ring reset, so that STATUS and EPOCH are right in the first cycle
++  // in which the node takes a flit
+   flc_sync #(.WIDTH(3)) u_core_sync (
+     .clk      (ring_clk),
+-    .rst_n    (reset_n),
++    .rst_n    (1'b1),
+     .async_in ({core_ready, snapshot_ack, flush_ack}),
      .sync_out ({core_ready_sync, snapshot_ack_sync, flush_ack_sync})
    );
  
 +  flc_sync u_epoch_sync (
 +    .clk      (ring_clk),
-+    .rst_n    (reset_n),
++    .rst_n    (1'b1),
 +    .async_in (epoch_ack),
 +    .sync_out (epoch_ack_sync)
 +  );
 +
++  // the core's epoch and its change level
++  flc_sync #(.WIDTH(2)) u_core_epoch_sync (
++    .clk      (ring_clk),
++    .rst_n    (1'b1),
++    .async_in (epoch),
++    .sync_out (epoch_sync)
++  );
++
++  flc_sync u_changing_sync (
++    .clk      (ring_clk),
++    .rst_n    (1'b1),
++    .async_in (epoch_changing),
++    .sync_out (changing_sync)
++  );
++
++  // the mirror takes the three bits only when two samples in a row agree, so it never shows bits that their
++  // synchronizers resolved in different cycles
++  // the core changes its epoch at most once per EPOCH transfer, many ring cycles apart, so one cycle of
++  // agreement is enough
++  assign samples_agree = {changing_sync, epoch_sync} == {changing_sample, epoch_sample};
++
++  always_ff @(posedge ring_clk) begin
++    epoch_sample <= epoch_sync;
++    changing_sample <= changing_sync;
++    if (samples_agree) begin
++      epoch_mirror <= epoch_sync;
++      changing_mirror <= changing_sync;
++    end
++  end
++
    // an acknowledge left over from a core reset is ignored, so busy falls with the core's ready
    assign flush_busy = flush_request | (flush_ack_sync & core_ready_sync);
    assign snapshot_busy = snapshot_request | (snapshot_ack_sync & core_ready_sync);
-+  assign epoch_busy = epoch_request | (epoch_ack_sync & core_ready_sync);
++  assign epoch_busy = epoch_request | ((epoch_ack_sync | changing_mirror) & core_ready_sync);
  
    assign addressed = in_valid & ~in_resp & (in_node == node_id);
    assign control_write = addressed & in_write & (in_addr == ADDRESS_CTRL) & core_ready_sync;
-@@ -100,6 +115,27 @@
+@@ -100,6 +157,31 @@
      end
    end
  
-+  // epoch, held from the write until the core's acknowledge, since the core reads it across the boundary
++  // epoch value, held from the write until the core's acknowledge, since the core reads it across the boundary
 +  assign epoch_write = addressed & in_write & (in_addr == ADDRESS_EPOCH) & core_ready_sync & ~epoch_busy;
++
++  // the request stays up until the mirror shows the value, so that EPOCH_BUSY never falls ahead of EPOCH
++  assign epoch_shown = epoch_mirror == epoch_value;
 +
 +  always_ff @(posedge ring_clk) begin
 +    if (!reset_n) begin
 +      epoch_request <= 1'b0;
-+    end else if (!core_ready_sync | epoch_ack_sync) begin
++    end else if (!core_ready_sync | (epoch_ack_sync & epoch_shown)) begin
 +      epoch_request <= 1'b0;
 +    end else if (epoch_write) begin
 +      epoch_request <= 1'b1;
 +    end
 +  end
 +
++  // the ring reset leaves the value alone, because the core can still take it for a few cycles of clk
 +  always_ff @(posedge ring_clk) begin
-+    if (!reset_n | !core_ready_sync) begin
++    if (!core_ready_sync) begin
 +      epoch_value <= 2'd0;
 +    end else if (epoch_write) begin
 +      epoch_value <= in_data[1:0];
@@ -229,20 +294,20 @@
    always_ff @(posedge ring_clk) begin
      if (!reset_n) begin
        scratch <= 32'd0;
-@@ -126,8 +162,9 @@
+@@ -126,8 +208,9 @@
    always_comb begin
      case (in_addr)
        ADDRESS_ID:      read_value = ID_VALUE;
 -      ADDRESS_STATUS:  read_value = {29'd0, core_ready_sync, snapshot_busy, flush_busy};
 +      ADDRESS_STATUS:  read_value = {28'd0, epoch_busy, core_ready_sync, snapshot_busy, flush_busy};
        ADDRESS_SCRATCH: read_value = scratch;
-+      ADDRESS_EPOCH:   read_value = {30'd0, epoch_value};
++      ADDRESS_EPOCH:   read_value = {30'd0, epoch_mirror & {2{core_ready_sync}}};
        default:         read_value = (core_ready_sync & ~snapshot_busy) ? counter_value : 32'd0;
      endcase
    end
 --- a/rtl/flc_top.sv
 +++ b/rtl/flc_top.sv
-@@ -138,6 +138,10 @@
+@@ -138,6 +138,11 @@
    logic              flush_done;
    logic              flush_request;
    logic              flush_ack;
@@ -250,10 +315,11 @@
 +  logic [1:0]        epoch_value;
 +  logic              epoch_ack;
 +  logic [1:0]        epoch;
++  logic              epoch_changing;
    logic              snapshot_request;
    logic              snapshot_ack;
    logic [6:0][31:0]  snapshot;
-@@ -293,7 +297,7 @@
+@@ -293,7 +298,7 @@
      .done_tag   (done_tag[0]),
      .ctl_flush  (ctl_flush[0]),
      .ctl_busy   (ctl_busy[0]),
@@ -262,7 +328,7 @@
    );
  
    flc_slice u_slice_1 (
-@@ -322,7 +326,7 @@
+@@ -322,7 +327,7 @@
      .done_tag   (done_tag[1]),
      .ctl_flush  (ctl_flush[1]),
      .ctl_busy   (ctl_busy[1]),
@@ -271,7 +337,7 @@
    );
  
    flc_slice u_slice_2 (
-@@ -351,7 +355,7 @@
+@@ -351,7 +356,7 @@
      .done_tag   (done_tag[2]),
      .ctl_flush  (ctl_flush[2]),
      .ctl_busy   (ctl_busy[2]),
@@ -280,7 +346,7 @@
    );
  
    flc_slice u_slice_3 (
-@@ -380,7 +384,7 @@
+@@ -380,7 +385,7 @@
      .done_tag   (done_tag[3]),
      .ctl_flush  (ctl_flush[3]),
      .ctl_busy   (ctl_busy[3]),
@@ -289,7 +355,7 @@
    );
  
    flc_slice u_slice_4 (
-@@ -409,7 +413,7 @@
+@@ -409,7 +414,7 @@
      .done_tag   (done_tag[4]),
      .ctl_flush  (ctl_flush[4]),
      .ctl_busy   (ctl_busy[4]),
@@ -298,7 +364,7 @@
    );
  
    flc_slice u_slice_5 (
-@@ -438,7 +442,7 @@
+@@ -438,7 +443,7 @@
      .done_tag   (done_tag[5]),
      .ctl_flush  (ctl_flush[5]),
      .ctl_busy   (ctl_busy[5]),
@@ -307,7 +373,7 @@
    );
  
    flc_slice u_slice_6 (
-@@ -467,7 +471,7 @@
+@@ -467,7 +472,7 @@
      .done_tag   (done_tag[6]),
      .ctl_flush  (ctl_flush[6]),
      .ctl_busy   (ctl_busy[6]),
@@ -316,7 +382,7 @@
    );
  
    flc_slice u_slice_7 (
-@@ -496,7 +500,7 @@
+@@ -496,7 +501,7 @@
      .done_tag   (done_tag[7]),
      .ctl_flush  (ctl_flush[7]),
      .ctl_busy   (ctl_busy[7]),
@@ -325,7 +391,7 @@
    );
  
    // the top's own chains are stitched after synthesis
-@@ -585,6 +589,10 @@
+@@ -585,6 +590,11 @@
      .reset_n       (reset_stage),
      .flush_request (flush_request),
      .flush_ack     (flush_ack),
@@ -333,16 +399,19 @@
 +    .epoch_value   (epoch_value),
 +    .epoch_ack     (epoch_ack),
 +    .epoch         (epoch),
++    .epoch_changing (epoch_changing),
      .ingress_idle  (ingress_idle),
      .port_idle     (port_idle),
      .miss_idle     (miss_idle),
-@@ -642,6 +650,9 @@
+@@ -642,6 +652,11 @@
      .snapshot_request (snapshot_request),
      .flush_ack        (flush_ack),
      .snapshot_ack     (snapshot_ack),
 +    .epoch_request    (epoch_request),
 +    .epoch_value      (epoch_value),
 +    .epoch_ack        (epoch_ack),
++    .epoch            (epoch),
++    .epoch_changing   (epoch_changing),
      .core_ready       (core_ready),
      .snapshot         (snapshot)
    );

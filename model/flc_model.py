@@ -265,6 +265,215 @@ class PendingMissTable:
                 self.cls[tag] = None
 
 
+# EPOCH register of the ECO revision
+# one event of one clock domain at a time, so that every order of events between the domains can be tried
+
+class EpochHandshake:
+    """The ring node's EPOCH and EPOCH_BUSY against the core's epoch change."""
+
+    def __init__(self):
+        # core domain
+        self.epoch = 0
+        self.used = {0}
+        self.stage = "run"
+        self.requested = 0
+        self.changing = False
+        self.ack = False
+        self.core_ready = True
+        self.request_seen = False
+
+        # ring domain, with the mirror of the core's epoch and change level
+        self.in_reset = False
+        self.request = False
+        self.value = 0
+        self.ack_seen = False
+        self.ready_seen = True
+        self.mirror = (0, False)
+
+        # whether the change, the acknowledge and its synchronized copy belong to the latest accepted write
+        self.change_current = False
+        self.ack_current = False
+        self.ack_seen_current = False
+        self.foreign_acks = 0
+
+    def key(self):
+        return tuple(sorted((name, frozenset(value) if isinstance(value, set) else value)
+                            for name, value in vars(self).items()))
+
+    def copy(self):
+        other = EpochHandshake.__new__(EpochHandshake)
+        other.__dict__.update(vars(self))
+        other.used = set(self.used)
+        return other
+
+    # what a ring read returns, None while the node drops flits
+    def busy(self):
+        return self.request or ((self.ack_seen or self.mirror[1]) and self.ready_seen)
+
+    def read_epoch(self):
+        if self.in_reset:
+            return None
+        return self.mirror[0] if self.ready_seen else 0
+
+    def read_status(self):
+        if self.in_reset:
+            return None
+        return (int(self.busy()) << 3) | (int(self.ready_seen) << 2)
+
+    @property
+    def phase(self):
+        if self.stage != "run":
+            return self.stage
+        if self.request:
+            return "taken" if self.ack else "accepted"
+        if self.ack:
+            return "acknowledged"
+        if self.ack_seen or self.mirror[1]:
+            return "falling"
+        return "idle"
+
+    def write(self, value):
+        """An EPOCH write flit; returns whether it was accepted."""
+        if self.in_reset or not self.ready_seen or self.busy():
+            return False
+        self.request = True
+        self.value = value & 0x3
+        self.change_current = False
+        self.ack_current = False
+        self.ack_seen_current = False
+        return True
+
+    # the ring reset clears the request only, and leaves the value and the synchronizers from the core running
+    def assert_ring_reset(self):
+        self.in_reset = True
+        self.request = False
+
+    def release_ring_reset(self):
+        """End the reset after its minimum length, which every synchronizer in both directions outlasts."""
+        assert self.in_reset
+        for event in ("core_request_sync", "drop_ack", "ring_ack_sync", "ring_mirror", "ring_ready"):
+            if event in self.events():
+                self.fire(event)
+        self.fire("ring_release")
+
+    def assert_core_reset(self):
+        self.core_ready = False
+        self.epoch = 0
+        self.used = {0}
+        self.stage = "run"
+        self.changing = False
+        self.ack = False
+        self.request_seen = False
+        self.change_current = False
+        self.ack_current = False
+
+    def release_core_reset(self):
+        for event in ("ring_ready", "ring_mirror", "ring_ack_sync"):
+            if event in self.events():
+                self.fire(event)
+        self.fire("core_release")
+
+    # events that need no outside action, each enabled in some states only
+    def events(self):
+        enabled = []
+        if self.core_ready and self.request_seen != self.request:
+            enabled.append("core_request_sync")
+        if self.core_ready and self.stage == "run" and self.request_seen and not self.ack:
+            enabled.append("capture")
+        if self.stage == "seen":
+            enabled.append("stop")
+        if self.stage == "drain":
+            enabled.append("take")
+        if self.stage == "sweep":
+            enabled.append("sweep_end")
+        if self.ack and not self.request_seen:
+            enabled.append("drop_ack")
+        if self.ack_seen != self.ack:
+            enabled.append("ring_ack_sync")
+        if self.mirror != (self.epoch, self.changing):
+            enabled.append("ring_mirror")
+        if self.ready_seen != self.core_ready:
+            enabled.append("ring_ready")
+        if not self.in_reset and self.request and self.ack_seen and self.mirror[0] == self.value:
+            enabled.append("ring_ack")
+        if self.in_reset and not self.request_seen and not self.ack and not self.ack_seen \
+                and self.mirror == (self.epoch, self.changing) and self.ready_seen == self.core_ready:
+            enabled.append("ring_release")
+        if not self.core_ready and not self.ready_seen and not self.request and self.mirror == (0, False):
+            enabled.append("core_release")
+        return enabled
+
+    def fire(self, event):
+        assert event in self.events(), f"{event} is not enabled in phase {self.phase}"
+        if event == "core_request_sync":
+            self.request_seen = self.request
+        elif event == "capture":
+            self.requested = self.value
+            self.changing = True
+            self.stage = "seen"
+            self.change_current = True
+        elif event == "stop":
+            self.stage = "drain"
+        elif event == "take":
+            self.epoch = self.requested
+            if self.requested in self.used:
+                self.stage = "sweep"
+            else:
+                self.used.add(self.requested)
+                self.end_change()
+        elif event == "sweep_end":
+            self.used = {self.epoch}
+            self.end_change()
+        elif event == "drop_ack":
+            self.ack = False
+        elif event == "ring_ack_sync":
+            self.ack_seen = self.ack
+            self.ack_seen_current = self.ack_current
+        elif event == "ring_mirror":
+            self.mirror = (self.epoch, self.changing)
+        elif event == "ring_ready":
+            self.ready_seen = self.core_ready
+            if not self.ready_seen:
+                self.request = False
+                self.value = 0
+        elif event == "ring_ack":
+            self.request = False
+            if not self.ack_seen_current:
+                self.foreign_acks += 1
+        elif event == "ring_release":
+            self.in_reset = False
+        elif event == "core_release":
+            self.core_ready = True
+
+    # the acknowledge rises only while the request is still seen
+    def end_change(self):
+        self.changing = False
+        self.stage = "run"
+        if self.request_seen:
+            self.ack = True
+            self.ack_current = self.change_current
+
+    def step(self):
+        """Fire the first enabled event in the order of the handshake, or return None."""
+        order = ("core_request_sync", "capture", "stop", "take", "sweep_end", "ring_mirror", "ring_ack_sync",
+                 "ring_ack", "drop_ack", "ring_ready", "ring_release", "core_release")
+        enabled = self.events()
+        for event in order:
+            if event in enabled:
+                self.fire(event)
+                return event
+        return None
+
+    def run_to(self, phase):
+        while self.phase != phase:
+            if self.step() is None:
+                raise AssertionError(f"phase {phase} not reached, stopped in {self.phase}")
+
+    def settle(self):
+        while self.step() is not None:
+            pass
+
+
 def random_slice_key(generator, slice_number=0):
     while True:
         key = generator.getrandbits(KEY_BITS)

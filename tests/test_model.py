@@ -203,3 +203,171 @@ def test_load_command_runs():
     assert capacity == 1024
     assert first_loss is not None and 0.5 < first_loss < 1.0
     assert stored + losses == offered
+
+
+# EPOCH register of the ECO revision
+
+def epoch_at(value):
+    """A handshake at rest with the core's epoch at value, reached by one write."""
+    handshake = model.EpochHandshake()
+    if value:
+        assert handshake.write(value)
+        handshake.settle()
+    return handshake
+
+
+def test_epoch_write_phases():
+    handshake = epoch_at(1)
+    assert handshake.write(2)
+    seen = {}
+    for phase in ("accepted", "seen", "drain", "taken", "acknowledged", "falling", "idle"):
+        handshake.run_to(phase)
+        seen[phase] = (handshake.read_epoch(), handshake.read_status() >> 3, handshake.epoch)
+    # EPOCH keeps the old value until the core has taken the new one, and busy falls only after EPOCH shows it
+    assert seen == {
+        "accepted": (1, 1, 1),
+        "seen": (1, 1, 1),
+        "drain": (1, 1, 1),
+        "taken": (1, 1, 2),
+        "acknowledged": (2, 1, 2),
+        "falling": (2, 1, 2),
+        "idle": (2, 0, 2),
+    }
+
+
+def test_epoch_write_of_used_value_sweeps():
+    handshake = epoch_at(1)
+    assert handshake.write(0)
+    handshake.run_to("sweep")
+    handshake.settle()
+    assert handshake.epoch == 0 and handshake.read_epoch() == 0
+    assert handshake.used == {0}
+    assert handshake.read_status() == 0x4
+
+
+def test_epoch_write_ignored_while_busy_or_not_ready():
+    handshake = epoch_at(0)
+    assert handshake.write(3)
+    assert not handshake.write(1)
+    handshake.run_to("falling")
+    assert not handshake.write(1)
+    handshake.settle()
+    handshake.assert_core_reset()
+    handshake.fire("ring_ready")
+    assert handshake.read_status() == 0
+    assert not handshake.write(1)
+    handshake.release_core_reset()
+    handshake.settle()
+    assert handshake.write(1)
+
+
+# for a ring reset in each phase of a write of 2 at epoch 1 (or of 0, which sweeps): EPOCH and
+# EPOCH_BUSY in the first flit after the reset, then the core's epoch and EPOCH once busy is clear
+RING_RESET_OUTCOMES = [
+    ("accepted", 2, (1, 0, 1)),
+    ("seen", 2, (1, 1, 2)),
+    ("drain", 2, (1, 1, 2)),
+    ("taken", 2, (2, 0, 2)),
+    ("sweep", 0, (0, 1, 0)),
+    ("acknowledged", 2, (2, 0, 2)),
+    ("falling", 2, (2, 0, 2)),
+]
+
+
+def test_ring_reset_in_each_phase():
+    for phase, value, (first_epoch, first_busy, final) in RING_RESET_OUTCOMES:
+        handshake = epoch_at(1)
+        assert handshake.write(value)
+        handshake.run_to(phase)
+        handshake.assert_ring_reset()
+        assert handshake.read_status() is None
+        handshake.release_ring_reset()
+        first = (handshake.read_epoch(), handshake.read_status() >> 3)
+        assert first == (first_epoch, first_busy), phase
+        if not first_busy:
+            assert handshake.epoch == final, phase
+
+        # a write in the first flit is taken only when EPOCH_BUSY is clear
+        assert handshake.write(3) == (not first_busy), phase
+        handshake.settle()
+        wanted = final if first_busy else 3
+        assert handshake.epoch == wanted and handshake.read_epoch() == wanted, phase
+        assert handshake.read_status() == 0x4
+        assert handshake.foreign_acks == 0
+
+
+def test_core_takes_value_after_ring_reset_asserts():
+    handshake = epoch_at(1)
+    assert handshake.write(2)
+    handshake.fire("core_request_sync")
+    handshake.assert_ring_reset()
+    handshake.fire("capture")
+    handshake.release_ring_reset()
+    assert (handshake.read_epoch(), handshake.read_status()) == (1, 0xC)
+    handshake.settle()
+    assert handshake.epoch == 2 and handshake.read_epoch() == 2
+    assert handshake.read_status() == 0x4
+
+
+def test_write_after_cut_change_waits_for_it():
+    handshake = epoch_at(1)
+    assert handshake.write(2)
+    handshake.run_to("drain")
+    handshake.assert_ring_reset()
+    handshake.release_ring_reset()
+    assert not handshake.write(3)
+    handshake.fire("take")
+    assert handshake.read_status() >> 3 == 1
+    handshake.fire("ring_mirror")
+    assert handshake.write(3)
+    handshake.settle()
+    assert handshake.epoch == 3 and handshake.read_epoch() == 3
+    assert handshake.foreign_acks == 0
+
+
+def test_core_reset_in_each_phase():
+    for phase in ("accepted", "seen", "drain", "taken", "acknowledged", "falling"):
+        handshake = epoch_at(1)
+        assert handshake.write(2)
+        handshake.run_to(phase)
+        handshake.assert_core_reset()
+        handshake.fire("ring_ready")
+        assert (handshake.read_epoch(), handshake.read_status()) == (0, 0), phase
+        handshake.release_core_reset()
+        handshake.settle()
+        assert handshake.epoch == 0 and handshake.read_epoch() == 0, phase
+        assert handshake.read_status() == 0x4, phase
+
+
+def test_epoch_handshake_every_order():
+    # every order of the two domains' events, with writes of every value and both resets at any point
+    start = model.EpochHandshake()
+    seen = {start.key()}
+    waiting = [start]
+    while waiting:
+        state = waiting.pop()
+        assert state.foreign_acks == 0, "an acknowledge was taken for another write"
+        if not state.in_reset and state.core_ready and state.ready_seen and not state.busy():
+            assert state.read_epoch() == state.epoch and not state.changing, "EPOCH_BUSY clear with EPOCH behind"
+        enabled = state.events()
+        if not enabled:
+            assert not state.busy() and not state.in_reset and state.core_ready, "stuck in phase " + state.phase
+        following = []
+        for event in enabled:
+            following.append(state.copy())
+            following[-1].fire(event)
+        for value in range(4):
+            written = state.copy()
+            if written.write(value):
+                following.append(written)
+        if not state.in_reset:
+            following.append(state.copy())
+            following[-1].assert_ring_reset()
+        if state.core_ready:
+            following.append(state.copy())
+            following[-1].assert_core_reset()
+        for other in following:
+            if other.key() not in seen:
+                seen.add(other.key())
+                waiting.append(other)
+    assert len(seen) > 1000
