@@ -67,17 +67,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=miss_park +seed=1",
-      "+test=pmt_full +seed=1",
+      "+test=miss_park,epoch_inflight +seed=1",
+      "+test=pmt_full,epoch_basic +seed=1",
       "+test=stash_load +seed=1",
-      "+test=flush +seed=1",
-      "+test=backpressure +seed=1",
-      "+test=reset_core +seed=1",
-      "+test=reset_ring +seed=1",
-      "+test=reset_both +seed=1",
+      "+test=flush,epoch_flush +seed=1",
+      "+test=backpressure,epoch_reuse +seed=1",
+      "+test=reset_core,epoch_ignored +seed=1",
+      "+test=reset_ring,epoch_ring_reset +seed=1",
+      "+test=reset_both,epoch_reset +seed=1",
       "+test=registers +seed=1",
       "+test=flow_burst +seed=1",
-      "+test=capacity +seed=1"
+      "+test=capacity,epoch_stash +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -197,24 +197,112 @@ The top keeps the slice's clock gate open while it counts a lookup outstanding i
 ECO revision
 ------------
 
-``eco/epoch_tb.patch`` adds the epoch rule to the testbench's model and seven runs, and ``make eco-sim`` runs them with the twelve runs above on the ECO revision's RTL.
-Each of the seven fails on the base revision.
+``eco/epoch_tb.patch`` adds the epoch rule to the testbench's model and eight tests, each of which fails on the base revision.
+``EPOCH`` follows the core's epoch a few ring cycles late, so a read made while a change runs may return the epoch before the write or the written one, and a read made with ``EPOCH_BUSY`` clear must return the epoch that the core uses.
+A ring reset leaves both alone, so the testbench expects the core's epoch from the first flit that the node takes after the release.
 
-==================  ============================================================================================
-Run                 Checks
-==================  ============================================================================================
-``epoch_basic``     ``EPOCH`` and ``EPOCH_BUSY`` read back, hits before a write miss after it, are requested again and hit after the insert
-``epoch_inflight``  An answer held by the engine across the write reaches the parked packets and is not inserted
-``epoch_reuse``     Writes of 1, 2, 3, 0, 0 and 1 sweep exactly when the value was used since the last sweep, and ``FLUSHES`` counts them
-``epoch_stash``     Keys in the four ways and the full stash of one slice all miss after a write, and fit again after it
-``epoch_ignored``   Writes while ``EPOCH_BUSY`` is 1, during a sweep and during a core reset are ignored
-``epoch_flush``     A ``FLUSH`` and an ``EPOCH`` write that meet, in both orders, with keys taken between the two stops
-``epoch_reset``     A ring reset clears ``EPOCH`` and keeps the core's epoch, a core reset clears both
-==================  ============================================================================================
+====================  ============================================================================================
+Test                  Checks
+====================  ============================================================================================
+``epoch_basic``       ``EPOCH`` and ``EPOCH_BUSY`` read back, hits before a write miss after it, are requested again and hit after the insert
+``epoch_inflight``    An answer held by the engine across the write reaches the parked packets and is not inserted
+``epoch_reuse``       Writes of 1, 2, 3, 0, 0 and 1 sweep exactly when the value was used since the last sweep, and ``FLUSHES`` counts them
+``epoch_stash``       Keys in the four ways and the full stash of one slice all miss after a write, and fit again after it
+``epoch_ignored``     Writes while ``EPOCH_BUSY`` is 1, during a sweep and during a core reset are ignored
+``epoch_flush``       A ``FLUSH`` and an ``EPOCH`` write that meet, in both orders, with keys taken between the two stops
+``epoch_reset``       A ring reset keeps the core's epoch, which ``EPOCH`` shows in the first cycle that the node serves, and a core reset clears both
+``epoch_ring_reset``  A ring reset in every ring cycle of an ``EPOCH`` transfer, with and without a sweep, as described below
+====================  ============================================================================================
 
-``eco/epoch_checks.patch`` binds a check into every slice that stops the run when the moving entry carries another epoch than the slice's, because the hit rule gives that entry no epoch term.
-It looks inside the design, so only ``make eco-sim`` uses it, and ``make eco-check-fault`` shows it stopping a copy whose insert engine displaces entries of an old epoch.
-The sign-off configuration of the ECO revision runs the seven epoch runs with ``workload``, ``miss_park``, ``pmt_full``, ``reset_both`` and ``registers``, since the limits allow twelve runs.
+The runs
+~~~~~~~~
+
+A release counts only the design's own bench, and the limits allow it twelve runs, so the epoch tests run inside the twelve runs of the base.
+``+test`` takes one test or a list of tests joined by commas, which run one after another in one simulation.
+The base test comes first and runs exactly as in the base revision.
+Each later test starts as a run does, from both resets at their minimum length and the run's default settings, with its own cycle limit.
+Both resets end every command and drop every answer, so the rules generations start again from 0 once the class checks of the earlier test have been made.
+
+=================================  ===============================================
+Run                                Subject shared by its tests
+=================================  ===============================================
+``workload``                       Throughput, hit latency and the power window
+``miss_park,epoch_inflight``       Packets parked on a request
+``pmt_full,epoch_basic``           Misses, new requests and inserts
+``stash_load``                     Stash under load
+``flush,epoch_flush``              Flushes
+``backpressure,epoch_reuse``       Sweeps counted in ``FLUSHES`` under load
+``reset_core,epoch_ignored``       Commands during and after a core reset
+``reset_ring,epoch_ring_reset``    Ring resets during a command's handshake
+``reset_both,epoch_reset``         Resets of each domain and of both
+``registers``                      Registers
+``flow_burst``                     Inserts under lookups
+``capacity,epoch_stash``           Full ways and stash
+=================================  ===============================================
+
+The design files of both levels name these twelve runs as the bench, and ``make eco-sim`` runs the same twelve on the ECO revision's RTL with the bound checks below.
+
+Ring reset in an EPOCH transfer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``epoch_ring_reset`` keeps eight flows, one per slice, in the cache under the old epoch before every trial and offers no other traffic.
+It first times two writes without a reset, with ``STATUS`` and ``EPOCH`` read in alternate ring cycles.
+The write of 3 at epoch 1 is of an unused value and runs the drain alone, and the write of 1 at epoch 3 sweeps.
+On the present RTL ``EPOCH_BUSY`` reads clear 9 ring cycles after the write flit without a sweep and 19 with one.
+A ring reset at its minimum length is then asserted in every ring cycle from the flit's own cycle to three cycles after that count, which gives 13 trials of the write of 3 at epoch 1 and 23 of the write of 1 at epoch 2.
+Each reset is asserted at a random point 1 to 15 ns into its cycle, and ``STATUS`` is read in every cycle from the release on.
+Every trial checks the following.
+
+* ``EPOCH_BUSY`` reads clear, with ``CORE_READY`` set, within 6 ring cycles of the later of the count without a reset and the first cycle that the node serves, and stays clear. The 6 cycles cover the 4 of ``EPOCH``'s filter, the read's own stage and one spare.
+* A write that sweeps keeps ``EPOCH_BUSY`` set for at least the 256 cycles of the sweep after the flit.
+* Two reads of ``EPOCH`` then agree and return either the old epoch or the written one.
+* The eight flows hit when ``EPOCH`` shows the old epoch and miss when it shows the new one, so the core uses the epoch that ``EPOCH`` shows.
+* A reset asserted later than the stop of intake, 3 ``ring_clk`` plus 8 ``clk`` periods after the flit, does not lose the write, because the core has seen the request by then.
+* A lost write is written again, as software must after a ring reset, and the flows then miss.
+
+The bench then writes the old epoch back and inserts the flows again.
+``FLUSHES`` at the end of the test equals the sweeps of the bench's epoch model, which sweeps only for the writes that ``EPOCH`` showed as taken.
+On the present RTL a reset in the flit's own cycle loses the write, and every later one lets the core finish the change.
+
+Bound checks
+~~~~~~~~~~~~
+
+``eco/epoch_checks.patch`` binds checks into the design that look inside it, so only ``make eco-sim`` uses them.
+Each stops the run at the first failure.
+
+===================  ==================  ====================================================================================
+Check                Bound into          Rule
+===================  ==================  ====================================================================================
+Moving entry         Every slice         The moving entry carries the slice's epoch, because the hit rule gives that entry no epoch term
+``EPOCH`` read       ``flc_top``         A response of the node to its own ``EPOCH`` read returns ``u_flush_control.epoch`` as it stood at one of the 5 ``ring_clk`` edges up to the one at which the value was registered
+``EPOCH_BUSY`` read  ``flc_top``         A response to a ``STATUS`` read with ``EPOCH_BUSY`` clear was registered at an edge at which the core was not in an epoch change (``epoch_run`` set with intake stopped)
+===================  ==================  ====================================================================================
+
+``make eco-check-fault`` shows the moving-entry check stopping a copy whose insert engine displaces entries of an old epoch.
+The ``EPOCH`` read check stopped four of the twelve runs on the ECO revision's first RTL, which showed the written value in ``EPOCH`` as soon as the node took the write and cleared it at a ring reset.
+
+Results
+~~~~~~~
+
+The figures are from ``signoff run signoff/flc_top_eco.toml --only coverage,mutants -j 4`` and the same for ``signoff/flc_slice_eco.toml``, on the sources that ``make eco-src`` wrote.
+The times are of the twelve runs of each level's ``--only design,bench`` run, repeated one after another from the simulator that it built.
+
+================================  ======================  ======================  ===========
+Figure                            Top                     Slice                   Bar
+================================  ======================  ======================  ===========
+Lines                             99.5%, 863 of 867       99.3%, 272 of 274       90%
+Branches                          99.5%, 368 of 370       99.2%, 119 of 120       90%
+Mutants, all modules              29 of 30                28 of 30                26 of 30
+Mutants, control logic            18 of 20                20 of 20                14 of 20
+Twelve runs, wall clock           3.3 s                   4.9 s                   40 s
+================================  ======================  ======================  ===========
+
+The lines and branches not reached are the ``default`` items of the flush controller's and the insert engine's state machines, which no state code reaches.
+No survivor changes what the ports show.
+At the top, bit 0 of the settle count stuck at 1 after ``RELEASE`` shortens the settle count by one cycle, and ``ctl_busy`` rises two cycles after ``RELEASE``, so the sweep still ends at the same edge.
+Slice 1's ``slice_reset_q`` inverted in the port's reset term only keeps that slice's clock gate open.
+Slice 5's insert transfer term inverted in ``ctl_busy`` changes ``ctl_busy`` only while an insert is offered, and the top reads ``ctl_busy`` only in a sweep, when no insert is offered.
+In the slice, the two survivors lie in the lookup terms of ``ctl_busy`` (see `Not covered`_).
 
 Scan shift
 ----------

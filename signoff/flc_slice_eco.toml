@@ -57,30 +57,6 @@ what = "unread_input"
 names = ["ctl_spare"]
 reason = "bits 3:2 stay reserved and tied low at the top, bits 1:0 carry the epoch"
 
-
-# the epoch cases, beside the twelve runs of the base bench
-[[extra_bench]]
-top = "flc_tb"
-files = [
-    "build/eco/src/rtl/flc_counters.sv",
-    "build/eco/src/rtl/flc_flush_control.sv",
-    "build/eco/src/rtl/flc_ingress.sv",
-    "build/eco/src/rtl/flc_miss_bus.sv",
-    "build/eco/src/rtl/flc_miss_queue.sv",
-    "build/eco/src/rtl/flc_pmt.sv",
-    "build/eco/src/rtl/flc_reset_sync.sv",
-    "build/eco/src/rtl/flc_ring_node.sv",
-    "build/eco/src/rtl/flc_rob.sv",
-    "build/eco/src/rtl/flc_slice_port.sv",
-    "build/eco/src/rtl/flc_sync.sv",
-    "build/eco/src/rtl/flc_top.sv",
-    "build/eco/src/tb/flc_tb_pkg.sv",
-    "build/eco/src/tb/flc_tb_engine.sv",
-    "build/eco/src/tb/flc_tb_ring.sv",
-    "build/eco/src/tb/flc_tb.sv",
-]
-plusargs = ["+test=epoch_basic +seed=1", "+test=epoch_inflight +seed=1", "+test=epoch_reuse +seed=1", "+test=epoch_stash +seed=1", "+test=epoch_ignored +seed=1", "+test=epoch_flush +seed=1", "+test=epoch_reset +seed=1"]
-
 [power]
 workload = "test=workload,seed=1"
 from_ns = "$power_from"
