@@ -15,8 +15,11 @@ $(ECO_SRC)/applied: $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv) $(ECO_PATCHES)
 	done
 	sha256sum $(ECO_PATCHES) > $@
 
-# the bench on the ECO revision's RTL, with its own build folder and the epoch cases
-ECO_SIM_TESTS = $(SIM_TESTS) epoch_basic epoch_inflight epoch_reuse epoch_stash epoch_ignored epoch_flush epoch_reset
+# the bench on the ECO revision's RTL, with its own build folder, as the sign-off command runs it: twelve runs,
+# in which the epoch cases follow the base test of their subject
+ECO_SIM_TESTS = workload miss_park,epoch_inflight pmt_full,epoch_basic stash_load flush,epoch_flush \
+	backpressure,epoch_reuse reset_core,epoch_ignored reset_ring,epoch_ring_reset reset_both,epoch_reset \
+	registers flow_burst capacity,epoch_stash
 
 eco-sim: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory sim SIM_DIR=$(ECO_BUILD)/sim SIM_TESTS="$(ECO_SIM_TESTS)" \
@@ -71,7 +74,14 @@ $(ECO_SLICE_FINAL_DEF) $(ECO_SLICE_FINAL_GDS) &: $(ECO_SLICE_RESULTS)/6_1_fill.o
 	cp $(ECO_SLICE_RESULTS)/6_final.def $(ECO_SLICE_FINAL_DEF)
 	cp $(ECO_SLICE_RESULTS)/6_final.gds $(ECO_SLICE_FINAL_GDS)
 
+# the patched RTL against its synthesized netlist, which sign-off's equiv check ties to the routed one
+.PHONY: eco-slice-synth-eqcheck
+
+eco-slice-synth-eqcheck: $(ECO_SLICE_NETLIST)
+	$(call prove_equal,flc_slice,$(ECO_SRC)/rtl/flc_slice.sv,$(ECO_SLICE_NETLIST),$(ECO_SLICE)/synth_eqcheck,$(SLICE_MACRO_LIB),scan_en: 0,scan_out,$(ECO_SLICE_SYNTH)/stages,,$(ECO_SRC)/rtl)
+
 # the changed slice against the patched RTL, scan held off
+# this proof of the routed netlist has ended undecided, so no record rests on it
 .PHONY: eco-slice-eqcheck eco-slice-timing eco-slice-views
 
 eco-slice-eqcheck: $(ECO_SLICE_FINAL_DEF) $(ECO_SLICE_NETLIST)
