@@ -34,13 +34,13 @@ grep -E 'FLOW-040|SLVT' $(4)/synth.log || true
 endef
 
 # $(1) top, $(2) sources, $(3) netlist, $(4) work folder, $(5) macro libraries, $(6) inputs held, $(7) outputs left out,
-# $(8) synthesis stages, $(9) clocks (default clk), $(10) RTL folder (default rtl)
+# $(8) synthesis stages as hints (none if empty), $(9) clocks (default clk), $(10) RTL folder (default rtl)
 # eqcheck refuses inputs in its working folder and paths through links, so it runs in the real folder with inputs below it
 define prove_equal
 rm -rf $(4) && mkdir -p $(4)/in
 cp $(3) $(4)/in/netlist.v
 python3 scripts/drop_ports.py $(4)/in/netlist.v $(7)
-cp -r $(8) $(4)/in/stages
+$(if $(8),cp -r $(8) $(4)/in/stages)
 $(SYNTH_EXE) ref --top $(1) $(addprefix --lib ,$(SYNTH_CELL_LIBS) $(5)) \
 	-y $(if $(10),$(10),rtl) $(addprefix --remove-port ,$(7)) --findings $(4)/in/findings.txt -o $(4)/in/reference.v $(2) \
 	> $(4)/ref.log 2>&1 || { tail -20 $(4)/ref.log; exit 1; }
@@ -55,7 +55,7 @@ printf '%s\n' \
 	"clock: [$(if $(9),$(9),clk)]" \
 	$(if $(findstring $(comma),$(9)),"control_rule: off") \
 	"constants: {$(6)}" \
-	"hints: [in/stages]" \
+	$(if $(8),"hints: [in/stages]") \
 	"budget_wall_s: 1500" \
 	"threads: $(THREADS)" \
 	"report_json: report.json" \
