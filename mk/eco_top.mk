@@ -68,7 +68,16 @@ $(ECO_TOP_BUILD)/reports/final_timing.txt: $(ECO_TOP_FINAL)/flc_top.def
 	grep -v '^generated-by' $@.log > $@ && rm $@.log
 	grep -E '^(wns|hold|tns)' $@
 
+# equivalence of the patched RTL with its synthesized top, the slices as boxes, with both clocks
+# sign-off's equiv check ties that netlist to the routed one
+.PHONY: eco-top-synth-eqcheck
+
+eco-top-synth-eqcheck: $(ECO_TOP_NETLIST)
+	$(call prove_equal,flc_top,$(ECO_TOP_RTL),$(ECO_TOP_NETLIST),$(ECO_TOP_BUILD)/synth_eqcheck,$(abspath $(ECO_TOP_SLICE_LIB)),scan_en: 0,scan_out,$(ECO_TOP_BUILD)/synth/stages,clk$(comma) ring_clk)
+
 # equivalence of the routed ECO netlist with the patched RTL, the slices as boxes, with both clocks
+# the routed netlist keeps the generated names of the base synthesis, which the patched synthesis gives to other
+# signals, so the proof takes no hints from its stages
 ECO_TOP_PROOF_NETLIST ?= $(ECO_TOP_FINAL)/flc_top.v
 eco-top-eqcheck: $(ECO_TOP_NETLIST) $(ECO_TOP_PROOF_NETLIST)
-	$(call prove_equal,flc_top,$(ECO_TOP_RTL),$(ECO_TOP_PROOF_NETLIST),$(ECO_TOP_BUILD)/eqcheck,$(abspath $(ECO_TOP_SLICE_LIB)),scan_en: 0,scan_out,$(ECO_TOP_BUILD)/synth/stages,clk$(comma) ring_clk)
+	$(call prove_equal,flc_top,$(ECO_TOP_RTL),$(ECO_TOP_PROOF_NETLIST),$(ECO_TOP_BUILD)/eqcheck,$(abspath $(ECO_TOP_SLICE_LIB)),scan_en: 0,scan_out,,clk$(comma) ring_clk)

@@ -8,7 +8,7 @@ SIGNOFF_RUNS = $(BUILD)/signoff
 SIGNOFF_LOGS = $(BUILD)/signoff-logs
 
 # the proofs behind the [[retimed]] entries and the ECO's equivalence chain; an undecided proof fails
-SIGNOFF_PROOFS = slice-eqcheck top-eqcheck eco-slice-synth-eqcheck eco-top-eqcheck
+SIGNOFF_PROOFS = slice-eqcheck top-eqcheck eco-slice-synth-eqcheck eco-top-synth-eqcheck eco-top-eqcheck
 
 # checks that need only the layouts and the slices' sign-off runs, and those that read the tops' runs
 SIGNOFF_OWN_CHECKS = top-bumps-check eco-top-bumps-check fourstate fourstate-fault scan-slice scan-top scan-fault \

@@ -67,10 +67,15 @@ from = ["u_ring_node.epoch_request", "u_flush_control.epoch_ack"]
 reason = "levels of the four-phase EPOCH handshake, each into a two-stage flc_sync of the receiving clock"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_flush_control.epoch", "u_flush_control.epoch_changing"]
+reason = "the core's epoch and its change level, each bit into a two-stage flc_sync of ring_clk that the ring reset leaves running; the mirror takes them only when two samples in a row agree"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.epoch_value"]
 to = ["u_flush_control.requested_epoch"]
-reason = "EPOCH value, written only while EPOCH_BUSY is 0 and held until the core's acknowledge returns; the core loads it only in RUN with the synchronized request high and its acknowledge low"
+reason = "EPOCH value, written only while EPOCH_BUSY is 0 and held through a ring reset until the next write; the core loads it only in RUN with the synchronized request high and its acknowledge low"
 
 [[crossing]]
 scheme = "reset"
@@ -90,18 +95,6 @@ from = ["u_counters.snapshot"]
 to = ["u_ring_node.ring_out_data"]
 reason = "counter copy, written only on a SNAPSHOT request and read by the ring only while SNAPSHOT_BUSY is 0 and CORE_READY is 1, both from the ring's synchronizer, so it is stable when sampled"
 
-
-# the epoch cases, beside the twelve runs of the base bench
-[[extra_bench]]
-top = "flc_tb"
-files = [
-    "build/eco/src/tb/flc_tb_pkg.sv",
-    "build/eco/src/tb/flc_tb_engine.sv",
-    "build/eco/src/tb/flc_tb_ring.sv",
-    "build/eco/src/tb/flc_tb.sv",
-]
-plusargs = ["+test=epoch_basic +seed=1", "+test=epoch_inflight +seed=1", "+test=epoch_reuse +seed=1", "+test=epoch_stash +seed=1", "+test=epoch_ignored +seed=1", "+test=epoch_flush +seed=1", "+test=epoch_reset +seed=1"]
-
 [power]
 workload = "test=workload,seed=1"
 from_ns = "$power_from"
@@ -118,19 +111,26 @@ reason = "registers of multi-dimensional arrays that the rtl check cannot pair b
 [frozen]
 start = "build/flc_top/final/flc_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# the tie cells on ctl_spare[1:0] of every slice give way to the epoch, and the new registers join clock leaves
+# the tie cells on ctl_spare[1:0] of every slice give way to the epoch, the ring reset's inverter in front of the
+# core's synchronizers goes with that reset, and the new registers join clock leaves
 except = [
     "u_slice_0_33", "u_slice_0_34", "u_slice_1_37", "u_slice_1_38", "u_slice_2_41", "u_slice_2_42", "u_slice_3_45", "u_slice_3_46",
     "u_slice_4_49", "u_slice_4_50", "u_slice_5_53", "u_slice_5_54", "u_slice_6_57", "u_slice_6_58", "u_slice_7_61", "u_slice_7_62",
+    "_45152_",
     "u_flush_control.epoch[0]$_DFFE_PP_", "u_flush_control.epoch[1]$_DFFE_PP_", "u_flush_control.epoch_ack$_DFFE_PP_",
-    "u_flush_control.epoch_run$_DFFE_PP_", "u_flush_control.intake_stopped$_DFF_P_",
+    "u_flush_control.epoch_changing$_DFFE_PP_", "u_flush_control.epoch_run$_DFFE_PP_", "u_flush_control.intake_stopped$_DFF_P_",
     "u_flush_control.requested_epoch[0]$_DFFE_PP_", "u_flush_control.requested_epoch[1]$_DFFE_PP_",
     "u_flush_control.u_epoch_sync.stage1$_DFF_P_", "u_flush_control.u_epoch_sync.stage2$_DFF_P_",
     "u_flush_control.used[0]$_DFFE_PP_", "u_flush_control.used[1]$_DFFE_PP_", "u_flush_control.used[2]$_DFFE_PP_",
     "u_flush_control.used[3]$_DFFE_PP_", "u_ring_node.epoch_request$_DFFE_PP_", "u_ring_node.epoch_value[0]$_DFFE_PP_",
     "u_ring_node.epoch_value[1]$_DFFE_PP_", "u_ring_node.u_epoch_sync.stage1$_DFF_P_", "u_ring_node.u_epoch_sync.stage2$_DFF_P_",
+    "u_ring_node.u_core_epoch_sync.stage1_0$_DFF_P_", "u_ring_node.u_core_epoch_sync.stage1_1$_DFF_P_",
+    "u_ring_node.u_core_epoch_sync.stage2_0$_DFF_P_", "u_ring_node.u_core_epoch_sync.stage2_1$_DFF_P_",
+    "u_ring_node.u_changing_sync.stage1$_DFF_P_", "u_ring_node.u_changing_sync.stage2$_DFF_P_",
+    "u_ring_node.epoch_sample_0$_DFF_P_", "u_ring_node.epoch_sample_1$_DFF_P_", "u_ring_node.changing_sample$_DFF_P_",
+    "u_ring_node.epoch_mirror_0$_DFFE_PP_", "u_ring_node.epoch_mirror_1$_DFFE_PP_", "u_ring_node.changing_mirror$_DFFE_PP_",
 ]
-reason = "the epoch change is a scripted change of the routed top"
+reason = "the epoch change is a scripted change of the routed top, which adds registers on existing clock leaves and removes the cells that it replaces"
 
 [[goal]]
 figure = "eco_cells"

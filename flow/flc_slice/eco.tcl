@@ -12,7 +12,11 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach inst [[ord::get_db_block] getInsts] {
     set ::base_cell([$inst getName]) [$inst getPlacementStatus]
+    set ::base_master([$inst getName]) [[$inst getMaster] getName]
 }
+
+# the flow's stages apply its list of excluded cells themselves, so a script run beside them must do so too
+set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M5 -clock M4-M5
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -403,6 +407,27 @@ foreach corner {slow fast} {
     report_checks -corner $corner -path_delay max -to [get_pins {epoch*/D}] -format end
     report_checks -corner $corner -path_delay min -to [get_pins {epoch*/D}] -format end
 }
+
+# no added or resized cell may be one that the flow excludes
+# the scan flops are the SDFH twins that the flow's own scan swap uses, which the platform's SDF* would bar
+set barred {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [$master isBlock] || [regexp {^SDFHx\d_ASAP7_75t_\w+$} [$master getName]]} continue
+    set name [$inst getName]
+    if {[info exists ::base_master($name)] && $::base_master($name) eq [$master getName]} continue
+    foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern [$master getName]]} {
+            lappend barred "$name ([$master getName])"
+            break
+        }
+    }
+}
+if {[llength $barred] > 0} {
+    error "[llength $barred] added or resized cells are excluded by the flow: [join $barred {, }]"
+}
+puts "eco: every added or resized cell is allowed by the flow"
+
 foreach corner {slow fast} {
     puts "eco: $corner setup [format %.1f [worst_slack -corner $corner -max]] ps, hold [format %.1f [worst_slack -corner $corner -min]] ps"
 }

@@ -4,11 +4,15 @@ set ::clock_tree_built 1
 read_sdc $::env(FLC_TOP_SDC)
 set_propagated_clock [all_clocks]
 
+# the flow's stages apply its list of excluded cells themselves, so a script run beside them must do so too
+set_dont_use $::env(DONT_USE_CELLS)
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set touched {}
 set loaded {}
 set added {}
+set removed {}
 
 proc instance {name} {
     set inst [$::block findInst $name]
@@ -113,7 +117,7 @@ remove_fillers
 set base_cells {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
-        dict set base_cells [$inst getName] 1
+        dict set base_cells [$inst getName] [[$inst getMaster] getName]
     }
 }
 set base_nets {}
@@ -152,44 +156,129 @@ set at_epoch [gate eco_ring_at_epoch AND4x1 "$ring.in_addr\\\[0\\\]\$_DFF_P_" \
 set at_status [gate eco_ring_at_status AND4x1 "$ring.in_addr\\\[0\\\]\$_DFF_P_" \
     A $addressed B $in_addr(0) C $in_addr(4) D $address_1]
 
-# the acknowledge from the core comes back through two stages; the first stays out of the chains
+# the synchronizers from the core leave the ring reset
+# each two-input reset gate in front of u_core_sync gets its data net on both inputs, which keeps its function with
+# the reset released and adds no cell; buffers and inverters of the reset that are left without loads go
+set reset_nets {}
+set pending [list [pin_net u_ring_reset_sync.stage2\$_DFF_PN0_ QN]]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    dict set reset_nets [$net getName] 1
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [regexp {^(BUF|INV)} [[[$term getInst] getMaster] getName]]} {
+            lappend pending [[[$term getInst] findITerm Y] getNet]
+        }
+    }
+}
+set released {}
+foreach stage {stage1 stage2} {
+    foreach bit {0 1 2} {
+        set flop "$ring.u_core_sync.$stage\\\[$bit\\\]\$_DFF_P_"
+        set reset_pin NULL
+        set data_pin NULL
+        set inputs 0
+        foreach term [[pin_net $flop D] getITerms] {
+            if {![$term isOutputSignal]} continue
+            foreach input [[$term getInst] getITerms] {
+                if {![$input isInputSignal]} continue
+                incr inputs
+                if {[dict exists $reset_nets [[$input getNet] getName]]} {
+                    set reset_pin $input
+                } else {
+                    set data_pin $input
+                }
+            }
+        }
+        if {$inputs != 2 || $reset_pin eq "NULL" || $data_pin eq "NULL"} {
+            utl::error FLW 41 "no two-input reset gate in front of $flop"
+        }
+        lappend released [[$reset_pin getNet] getName]
+        touch [$reset_pin getNet]
+        touch [$data_pin getNet]
+        $reset_pin disconnect
+        $reset_pin connect [$data_pin getNet]
+    }
+}
+while {[llength $released]} {
+    set net [$block findNet [lindex $released 0]]
+    set released [lrange $released 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set driver NULL
+    set sinks 0
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+        } else {
+            incr sinks
+        }
+    }
+    if {$sinks || $driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} continue
+    set input [[$driver findITerm A] getNet]
+    touch $input
+    lappend released [$input getName]
+    lappend removed [$driver getName]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+}
+
+# the acknowledge from the core comes back through two stages, which the ring reset leaves running
+# the first stage stays out of the chains
 set anchor $ring.flush_request\$_DFFE_PP_
 set ring_ack_1_d [odb::dbNet_create $block eco_ring_ack_1_d]
 set ring_ack_1 [register $ring.u_epoch_sync.stage1\$_DFF_P_ eco_ring_ack_1 DFFHQNx1 \
     "$ring.u_core_sync.stage1\\\[0\\\]\$_DFF_P_" $ring_ack_1_d]
-set ring_ack_2_d [gate eco_ring_ack_2_d NOR2x1 $anchor A $ring_reset B $ring_ack_1]
+set ring_ack_2_d [gate eco_ring_ack_2_d INVx1 $anchor A $ring_ack_1]
 set ring_ack_2 [register $ring.u_epoch_sync.stage2\$_DFF_P_ eco_ring_ack_2 SDFHx1 \
     "$ring.u_core_sync.stage2\\\[0\\\]\$_DFF_P_" $ring_ack_2_d]
+
+# the mirror of the core's epoch and change level, whose inputs follow once the core's registers exist
+foreach bit {0 1} {
+    set mirror_d($bit) [odb::dbNet_create $block eco_ring_mirror_d_$bit]
+    set mirror($bit) [register "$ring.epoch_mirror_$bit\$_DFFE_PP_" eco_ring_mirror_$bit SDFHx1 \
+        "$ring.ring_out_data\\\[$bit\\\]\$_DFF_P_" $mirror_d($bit)]
+}
+set mirror_d(2) [odb::dbNet_create $block eco_ring_changing_mirror_d]
+set mirror(2) [register $ring.changing_mirror\$_DFFE_PP_ eco_ring_changing_mirror SDFHx1 $anchor $mirror_d(2)]
 
 # epoch request and value
 set request_d [odb::dbNet_create $block eco_ring_request_d]
 set request [register $ring.epoch_request\$_DFFE_PP_ eco_ring_request SDFHx1 $anchor $request_d]
-set busy [gate eco_ring_busy OAI21x1 $anchor A1 $ring_ack_2 A2 $core_ready_sync B $request]
-set write_ok [gate eco_ring_write_ok NOR3x1 $anchor A $in_write B $core_ready_sync C $busy]
-set no_write [gate eco_ring_no_write NAND2x1 $anchor A $at_epoch B $write_ok]
-set write [gate eco_ring_write INVx1 $anchor A $no_write]
-set ack_sync [gate eco_ring_ack_sync INVx1 $anchor A $ring_ack_2]
-set keep [gate eco_ring_keep NOR3x1 $anchor A $ring_reset B $core_ready_sync C $ack_sync]
-set set_or_hold [gate eco_ring_set_or_hold NAND2x1 $anchor A $no_write B $request]
-drive $request_d eco_ring_request_next AND2x2 $anchor A $keep B $set_or_hold
-
 foreach bit {0 1} {
     set value_d($bit) [odb::dbNet_create $block eco_ring_value_d_$bit]
     set value($bit) [register "$ring.epoch_value\\\[$bit\\\]\$_DFFE_PP_" eco_ring_value_$bit SDFHx1 \
         "$ring.ring_out_data\\\[$bit\\\]\$_DFF_P_" $value_d($bit)]
+}
+set steady [gate eco_ring_steady AND2x2 $anchor A $ring_ack_2 B $mirror(2)]
+set busy [gate eco_ring_busy OAI21x1 $anchor A1 $steady A2 $core_ready_sync B $request]
+set write_ok [gate eco_ring_write_ok NOR3x1 $anchor A $in_write B $core_ready_sync C $busy]
+set no_write [gate eco_ring_no_write NAND2x1 $anchor A $at_epoch B $write_ok]
+set write [gate eco_ring_write INVx1 $anchor A $no_write]
+
+# the request falls once the acknowledge is back and the mirror shows the value
+foreach bit {0 1} {
+    set differs($bit) [gate eco_ring_differs_$bit XOR2x1 $anchor A $mirror($bit) B $value($bit)]
+}
+set ack_shown [gate eco_ring_ack_shown NOR3x1 $anchor A $ring_ack_2 B $differs(0) C $differs(1)]
+set keep [gate eco_ring_keep NOR3x1 $anchor A $ring_reset B $core_ready_sync C $ack_shown]
+set set_or_hold [gate eco_ring_set_or_hold NAND2x1 $anchor A $no_write B $request]
+drive $request_d eco_ring_request_next AND2x2 $anchor A $keep B $set_or_hold
+
+# the value is cleared only while the core is not ready, since the core can still take it after a ring reset
+foreach bit {0 1} {
     set select [gate eco_ring_value_select_$bit AO22x1 "$ring.ring_out_data\\\[$bit\\\]\$_DFF_P_" \
         A1 $write A2 [pin_net "$ring.in_data\\\[$bit\\\]\$_DFF_P_" QN] B1 $no_write B2 $value($bit)]
-    drive $value_d($bit) eco_ring_value_next_$bit NOR3x1 "$ring.ring_out_data\\\[$bit\\\]\$_DFF_P_" \
-        A $select B $ring_reset C $core_ready_sync
+    drive $value_d($bit) eco_ring_value_next_$bit NOR2x1 "$ring.ring_out_data\\\[$bit\\\]\$_DFF_P_" \
+        A $select B $core_ready_sync
 }
 
-# register reads: EPOCH holds only the value, STATUS gains the busy bit
+# register reads: EPOCH shows the mirror while the core is ready, STATUS gains the busy bit
 set read_epoch [gate eco_ring_read_epoch AND2x2 $anchor A $at_epoch B $in_write]
 set read_status [gate eco_ring_read_status AND2x2 $anchor A $at_status B $in_write]
 foreach bit {0 1} {
     set flop "$ring.ring_out_data\\\[$bit\\\]\$_DFF_P_"
-    set true_value [gate eco_ring_value_true_$bit INVx1 $flop A $value($bit)]
-    set_next_state $flop [gate eco_ring_out_$bit AO21x1 $flop A1 $read_epoch A2 $true_value B [pin_net $flop D]]
+    set shown [gate eco_ring_shown_$bit NOR2x1 $flop A $mirror($bit) B $core_ready_sync]
+    set_next_state $flop [gate eco_ring_out_$bit AO21x1 $flop A1 $read_epoch A2 $shown B [pin_net $flop D]]
 }
 set flop "$ring.ring_out_data\\\[3\\\]\$_DFF_P_"
 set_next_state $flop [gate eco_ring_out_3 AO21x1 $flop A1 $read_status A2 $busy B [pin_net $flop D]]
@@ -225,6 +314,8 @@ set ack_d [odb::dbNet_create $block eco_core_ack_d]
 set ack [register $core.epoch_ack\$_DFFE_PP_ eco_core_ack SDFHx1 $anchor $ack_d]
 set run_d [odb::dbNet_create $block eco_core_run_d]
 set run [register $core.epoch_run\$_DFFE_PP_ eco_core_run SDFHx1 "$core.state\\\[1\\\]\$_DFFE_PP_" $run_d]
+set changing_d [odb::dbNet_create $block eco_core_changing_d]
+set changing [register $core.epoch_changing\$_DFFE_PP_ eco_core_changing SDFHx1 $core.core_ready\$_DFFE_PP_ $changing_d]
 set anchors {
     requested,0 {core_ready$_DFFE_PP_} requested,1 {settle_count\[1\]$_DFFE_PP_}
     epoch,0 {settle_count\[2\]$_DFFE_PP_} epoch,1 {settle_count\[3\]$_DFFE_PP_}
@@ -295,6 +386,13 @@ set flush_start [gate eco_core_flush_start AND2x2 $anchor A $is_run B $state_nex
 set run_hold [gate eco_core_run_hold AOI21x1 $anchor A1 $running A2 $reset_n B $start_live]
 drive $run_d eco_core_run_next NOR2x1 "$core.state\\\[1\\\]\$_DFFE_PP_" A $flush_start B $run_hold
 
+# epoch_changing, set when an epoch change starts and cleared when the core runs again, from SWEEP or RELEASE
+set changing_high [gate eco_core_changing_high INVx1 $core.core_ready\$_DFFE_PP_ A $changing]
+set changing_start [gate eco_core_changing_start NOR3x1 $anchor A $no_start B $core_reset C $flush_start]
+set changing_off [gate eco_core_changing_off AOI21x1 $anchor A1 $changing_high A2 $reset_n B $changing_start]
+drive $changing_d eco_core_changing_next AOI211x1 $core.core_ready\$_DFFE_PP_ \
+    A1 $is_sweep A2 $state_next(1) B $changing_off C $release_pass
+
 # the core's epoch, taken at the release
 set release_run [gate eco_core_release_run AND2x2 $anchor A $is_release B $running]
 set no_release_run [gate eco_core_no_release_run NAND2x1 $anchor A $is_release B $running]
@@ -316,8 +414,7 @@ set sweep_end [gate eco_core_sweep_end AND4x1 $anchor A $running B $is_sweep C $
 drive $ack_d eco_core_ack_next AO21x1 $anchor A1 $sweep_end A2 $state_next(1) B $ack_hold
 
 # the ring's acknowledge synchronizer takes its first stage from the core's register
-drive $ring_ack_1_d eco_ring_ack_1_next NOR2x1 "$ring.u_core_sync.stage1\\\[0\\\]\$_DFF_P_" \
-    A $ring_reset B $ack
+drive $ring_ack_1_d eco_ring_ack_1_next INVx1 "$ring.u_core_sync.stage1\\\[0\\\]\$_DFF_P_" A $ack
 
 # a flush acknowledge is set only while its request is seen
 set flush_sync [gate eco_core_flush_sync INVx1 $anchor A [pin_net $core.u_request_sync.stage2\$_DFF_P_ QN]]
@@ -340,11 +437,42 @@ for {set slice 0} {$slice < 8} {incr slice} {
         set tie_net [$pin getNet]
         $pin disconnect
         foreach term [$tie_net getITerms] {
+            lappend removed [[$term getInst] getName]
             odb::dbInst_destroy [$term getInst]
         }
         odb::dbNet_destroy $tie_net
         $pin connect $spare($bit)
     }
+}
+
+# the core's epoch and change level into the ring: two stages that the ring reset leaves running, then a sample
+# the first stages take the epoch from the slices' copy and stay out of the chains
+set source(0) $spare(0)
+set source(1) $spare(1)
+set source(2) $changing_high
+set synchronized {
+    0 {u_core_epoch_sync.stage1_0 u_core_epoch_sync.stage2_0 epoch_sample_0}
+    1 {u_core_epoch_sync.stage1_1 u_core_epoch_sync.stage2_1 epoch_sample_1}
+    2 {u_changing_sync.stage1 u_changing_sync.stage2 changing_sample}
+}
+foreach {bit names} $synchronized {
+    lassign $names first second sample
+    set first_anchor "$ring.u_core_sync.stage1\\\[$bit\\\]\$_DFF_P_"
+    set second_anchor "$ring.u_core_sync.stage2\\\[$bit\\\]\$_DFF_P_"
+    set stage1 [register $ring.$first\$_DFF_P_ eco_ring_sync_1_$bit DFFHQNx1 $first_anchor $source($bit)]
+    set stage2($bit) [register $ring.$second\$_DFF_P_ eco_ring_sync_2_$bit SDFHx1 $second_anchor \
+        [gate eco_ring_sync_2_d_$bit INVx1 $second_anchor A $stage1]]
+    set sampled [register $ring.$sample\$_DFF_P_ eco_ring_sample_$bit SDFHx1 $second_anchor \
+        [gate eco_ring_sync_$bit INVx1 $second_anchor A $stage2($bit)]]
+    set agrees($bit) [gate eco_ring_agrees_$bit XNOR2x1 $second_anchor A $stage2($bit) B $sampled]
+}
+
+# the mirror loads only when all three bits agree with their samples
+set agree [gate eco_ring_agree AND3x1 $anchor A $agrees(0) B $agrees(1) C $agrees(2)]
+set disagree [gate eco_ring_disagree NAND3x1 $anchor A $agrees(0) B $agrees(1) C $agrees(2)]
+foreach bit {0 1 2} {
+    drive $mirror_d($bit) eco_ring_mirror_next_$bit AOI22x1 $anchor \
+        A1 $agree A2 $stage2($bit) B1 $disagree B2 $mirror($bit)
 }
 
 # every cell of the base is locked and kept from the repairs, which then buffer and size only the new logic and
@@ -451,4 +579,35 @@ foreach corner {slow fast} {
     puts "eco wns $corner [format %.1f [worst_slack -corner $corner -max]] ps"
     puts "eco hold $corner [format %.1f [worst_slack -corner $corner -min]] ps"
 }
+
+# no added or resized cell may be one that the flow excludes
+# the scan flops are the SDFH twins that the flow's own scan swap uses, which the platform's SDF* would bar
+set added_cells 0
+set resized_cells 0
+set barred {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isFiller] || [[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {![dict exists $base_cells $name]} {
+        incr added_cells
+    } elseif {[dict get $base_cells $name] ne $master} {
+        incr resized_cells
+    } else {
+        continue
+    }
+    if {[regexp {^SDFHx\d_ASAP7_75t_\w+$} $master]} continue
+    foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $master]} {
+            lappend barred "$name ($master)"
+            break
+        }
+    }
+}
+puts "eco: $added_cells cells added in all, $resized_cells resized, [llength $removed] removed: [join $removed]"
+if {[llength $barred]} {
+    utl::error FLW 42 "[llength $barred] added or resized cells are excluded by the flow: [join $barred {, }]"
+}
+puts "eco: every added or resized cell is allowed by the flow"
+
 write_db $::env(RESULTS_DIR)/$::env(FLC_ECO_RESULT)
