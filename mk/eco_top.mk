@@ -7,8 +7,8 @@ ECO_TOP_RTL_DIR ?= $(ECO_SRC)/rtl
 ECO_TOP_RTL = $(ECO_TOP_RTL_DIR)/flc_top.sv \
 	$(patsubst rtl/%,$(ECO_TOP_RTL_DIR)/%,$(filter-out rtl/flc_top.sv rtl/flc_slice.sv,$(wildcard rtl/*.sv)))
 
-# the slice's ECO views once they exist, else the base views, whose ports are the same
-ECO_TOP_SLICE_VIEWS ?= $(if $(wildcard $(ECO_BUILD)/flc_slice/views/flc_slice.lef),$(ECO_BUILD)/flc_slice/views,$(BUILD)/flc_slice/views)
+# the changed slice's views, so that a clean build times and merges the slice that the top holds
+ECO_TOP_SLICE_VIEWS ?= $(ECO_SLICE_VIEWS)
 ECO_TOP_SLICE_LIB = $(ECO_TOP_SLICE_VIEWS)/flc_slice_slow.lib
 ECO_TOP_SLICE_LIB_FAST = $(ECO_TOP_SLICE_VIEWS)/flc_slice_fast.lib
 ECO_TOP_SLICE_LEF = $(ECO_TOP_SLICE_VIEWS)/flc_slice.lef
@@ -24,12 +24,12 @@ eco-top: eco-top-layout eco-top-eqcheck
 eco-top-synth: $(ECO_TOP_NETLIST)
 
 $(ECO_TOP_NETLIST): SYNTH_DONT_USE := $(TOP_DONT_USE)
-$(ECO_TOP_NETLIST): $(ECO_SRC)/applied $(TOP_SDC_FUNC) tools/synth.tcl
+$(ECO_TOP_NETLIST): $(ECO_SRC)/applied $(TOP_SDC_FUNC) tools/synth.tcl $(ECO_TOP_SLICE_LIB)
 	$(call synthesize,flc_top,$(ECO_TOP_RTL),$(TOP_SDC_FUNC),$(ECO_TOP_BUILD)/synth,$(ECO_TOP_SLICE_LIB),flc_slice)
 
 # the layout script on a copy of the routed top, then the base's final stage on its result
 ECO_TOP_RESULTS = $(ECO_TOP_BUILD)/orfs/results/asap7/flc_top/base
-ECO_TOP_SLICE_GDS ?= $(if $(wildcard $(ECO_BUILD)/flc_slice/final/flc_slice.gds),$(ECO_BUILD)/flc_slice/final/flc_slice.gds,$(TOP_SLICE_GDS))
+ECO_TOP_SLICE_GDS ?= $(ECO_SLICE_FINAL_GDS)
 ECO_TOP_ORFS = cd $(ECO_TOP_BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) WORK_HOME=$(abspath $(ECO_TOP_BUILD)/orfs) \
 	NUM_CORES=$(THREADS) FLC_TOP_NETLIST=$(abspath $(ECO_TOP_NETLIST)) \
@@ -39,7 +39,7 @@ ECO_TOP_ORFS = cd $(ECO_TOP_BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOM
 
 eco-top-layout: $(ECO_TOP_FINAL)/flc_top.def $(ECO_TOP_BUILD)/reports/final_timing.txt
 
-$(ECO_TOP_RESULTS)/5_route.odb: $(ECO_TOP_BASE) $(ECO_TOP_FLOW)/eco.tcl $(ECO_TOP_FLOW)/global_route.tcl
+$(ECO_TOP_RESULTS)/5_route.odb: $(ECO_TOP_BASE) $(ECO_TOP_FLOW)/eco.tcl $(ECO_TOP_FLOW)/global_route.tcl $(ECO_TOP_SLICE_LIB)
 	rm -rf $(ECO_TOP_BUILD)/orfs && mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_BUILD)/reports
 	cp $(ECO_TOP_BASE) $(ECO_TOP_RESULTS)/base.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/base.sdc
@@ -51,7 +51,7 @@ $(ECO_TOP_RESULTS)/5_route.odb: $(ECO_TOP_BASE) $(ECO_TOP_FLOW)/eco.tcl $(ECO_TO
 	grep -E '^eco' $(ECO_TOP_BUILD)/eco.log
 
 # final report, netlist, parasitics and the GDS with the slices merged in, as in the base
-$(ECO_TOP_FINAL)/flc_top.def: $(ECO_TOP_RESULTS)/5_route.odb
+$(ECO_TOP_FINAL)/flc_top.def: $(ECO_TOP_RESULTS)/5_route.odb $(ECO_TOP_SLICE_GDS)
 	@test -f $(ECO_TOP_SLICE_GDS) || { echo "FAIL no slice GDS at $(ECO_TOP_SLICE_GDS)"; exit 1; }
 	$(ECO_TOP_ORFS) do-finish > $(abspath $(ECO_TOP_BUILD))/finish.log 2>&1 || { tail -30 $(ECO_TOP_BUILD)/finish.log; exit 1; }
 	$(ECO_TOP_ORFS) do-gds > $(abspath $(ECO_TOP_BUILD))/gds.log 2>&1 || { tail -30 $(ECO_TOP_BUILD)/gds.log; exit 1; }
