@@ -77,17 +77,17 @@ flc_top_eco,bench_load_start_ns,2208.03
 flc_top_eco,bench_lookups_per_cycle,2
 flc_top_eco,bench_slice_entries,966
 flc_top_eco,bench_slice_load_pct,94.3
-flc_top_eco,cell_area_um2,8429.34
+flc_top_eco,cell_area_um2,8437.61
 flc_top_eco,core_area_um2,173939
 flc_top_eco,die_area_um2,175745
-flc_top_eco,eco_cells,164
-flc_top_eco,excepted_endpoints,9055
+flc_top_eco,eco_cells,212
+flc_top_eco,excepted_endpoints,9077
 flc_top_eco,exceptions,15
-flc_top_eco,hold_slack_ns,0.017215
+flc_top_eco,hold_slack_ns,0.017185
 flc_top_eco,max_delays_ns,30.943
 flc_top_eco,period_ns,0.943
 flc_top_eco,power_mw,241.348
-flc_top_eco,setup_slack_ns,0.046315
-flc_top_eco,synth_cells,39763
-flc_top_eco,timed_endpoints,48875
-flc_top_eco,wire_length_um,772915
+flc_top_eco,setup_slack_ns,0.046584
+flc_top_eco,synth_cells,39528
+flc_top_eco,timed_endpoints,48931
+flc_top_eco,wire_length_um,773141
