@@ -31,7 +31,8 @@ signoff: signoff-layouts
 	else echo "make signoff: FAIL, see the lines above"; fi; \
 	exit $$status
 
-signoff-layouts: slice-final slice-views top-final eco-slice-final eco-slice-views eco-top-layout handoff
+# the synthesized netlists are the files.synth of the sign-off configurations
+signoff-layouts: slice-final slice-views top-final eco-slice-synth eco-slice-final eco-slice-views eco-top-synth eco-top-layout handoff
 
 # $(1) first configuration, $(2) second; the two revisions of a level run side by side
 define signoff_pair
