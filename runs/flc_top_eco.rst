@@ -16,15 +16,15 @@ A ``FLUSH`` is now acknowledged only while its own request is seen, so the sweep
 Layout
 ------
 
-==========================  ============================================================
-Item                        Count
-==========================  ============================================================
-Registers added             18 (16 scan flops in chains 66, 67 and 71, two first stages)
-Gates added by the script   98
-Cells added by the repairs  48 (27 slew, 13 rebuffer, 5 hold, 3 remap)
-Cells removed               16 tie cells on ``ctl_spare[1:0]``
-Base cells moved or resized 0
-==========================  ============================================================
+============================  ============================================================
+Item                          Count
+============================  ============================================================
+Registers added               18 (16 scan flops in chains 66, 67 and 71, two first stages)
+Gates added by the script     98
+Cells added by the repairs    48 (27 slew, 13 rebuffer, 5 hold, 3 remap)
+Cells removed                 16 tie cells on ``ctl_spare[1:0]``
+Base cells moved or resized   0
+============================  ============================================================
 
 The repairs inside the script ran without the flow's list of cells that are not to be used, and placed some ``xp`` sizes.
 
@@ -72,3 +72,82 @@ Whole run
    SIGNOFF PASS flc_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 An earlier start of this run, at the same time as the slice's, failed power and ir because the slice's run folder had just been emptied, so the two runs now go one after the other.
+
+Excluded cells and the epoch mirror
+-----------------------------------
+
+The script was made again for two reasons.
+Its repairs ran without the flow's list of excluded cells (``DONT_USE_CELLS``, the platform's ``*x1p*``, ``*xp*``, ``SDF*`` and ``ICG*``), because the flow's own stages apply that list themselves and a script run beside them gets none of it.
+Run again on the current base and stopped before detailed routing, the previous script added 164 cells, of which 26 had excluded masters (10 of its own gates sized down to ``xp33`` or ``xp5``, and 16 repair cells such as ``HB1xp67``, ``HB2xp67`` and ``AOI21xp5``).
+The patch had also grown: the ring node now keeps a mirror of the core's epoch, ``EPOCH`` reads that mirror, and ``EPOCH_BUSY`` also covers the core's own epoch change through the new level ``epoch_changing``.
+
+The script now applies ``set_dont_use`` on ``$::env(DONT_USE_CELLS)`` before its first repair, and creates only allowed cells.
+The scan flops are allowed as the flow allows them, because its own scan swap places ``SDFHx1`` to ``SDFHx3`` although ``SDF*`` bars them, and the script builds its scan registers from ``SDFHx1`` in the same way.
+At its end the script fails (``FLW-0042``) when a cell that it added or resized has an excluded master, scan flops and fill aside.
+A copy of the script without ``set_dont_use``, stopped before detailed routing, failed this check on 22 of 201 added cells:
+
+.. code-block:: text
+
+   [ERROR FLW-0042] 22 added or resized cells are excluded by the flow: eco_ring_address_1 (INVxp33_ASAP7_75t_R),
+   eco_core_request_stage (NOR2xp33_ASAP7_75t_R), ... hold23654 (HB2xp67_ASAP7_75t_R) ...
+
+The new logic follows the patch register by register:
+
+=========================================================================  ========  =================================================
+Registers                                                                  Clock     Built as
+=========================================================================  ========  =================================================
+``u_flush_control.epoch_changing``                                         clk       Scan flop in chain 67
+``u_core_epoch_sync.stage1_0``, ``stage1_1``, ``u_changing_sync.stage1``   ring_clk  Plain flops beside ``u_core_sync.stage1``
+``u_core_epoch_sync.stage2_0``, ``stage2_1``, ``u_changing_sync.stage2``   ring_clk  Scan flops in chain 71
+``epoch_sample_0``, ``epoch_sample_1``, ``changing_sample``                ring_clk  Scan flops in chain 71
+``epoch_mirror_0``, ``epoch_mirror_1``, ``changing_mirror``                ring_clk  Scan flops in chain 71, loaded when all three
+                                                                                     bits agree with their samples
+=========================================================================  ========  =================================================
+
+The first stages of the epoch take the slices' copy of it, and that of the change level takes an inverter on ``epoch_changing``.
+
+New registers are named without a bit index in brackets (``epoch_mirror_0``), which the sign-off rtl and equiv checks pair with the RTL.
+``EPOCH`` now reads the mirror gated by ``CORE_READY``, the request falls only once the acknowledge is back and the mirror shows the value, and ``epoch_value`` is cleared only while ``CORE_READY`` is 0.
+The ring's synchronizers from the core no longer take the ring reset.
+Each reset gate in front of ``u_core_sync`` (one AND2 and five NOR2) now has its data net on both inputs, which adds no cell, and the inverter that fed two of them (``_45152_``) is removed.
+The change needs 13 registers and 21 gates more than the previous script, and the ring reset's hazard noted above no longer applies.
+
+===============================  ========================================  ========================================
+Figure                           Previous script                           This script
+===============================  ========================================  ========================================
+Cells made by the script         119                                       153 (31 registers, 122 gates)
+Cells added in all               164                                       212
+Of these, after the repairs      18 registers, 98 gates, 48 repair cells   31 registers, 117 gates, 64 repair cells
+Repair cells                     27 slew, 13 rebuffer, 5 hold, 3 remap     37 slew, 16 rebuffer, 1 hold, 10 remap
+Cells removed                    16                                        17
+Base cells moved or resized      0                                         0
+Added cells, excluded masters    26                                        0
+Setup at SS, func, flow report   +33.7 ps                                  +33.7 ps
+Hold at FF, func, flow report    +16.3 ps                                  +16.2 ps
+Setup at SS, func, sign-off      +46.3 ps                                  +46.6 ps
+Hold at FF, sign-off             +17.2 ps                                  +17.2 ps
+Setup at SS, shift, sign-off     not recorded                              +538.0 ps
+===============================  ========================================  ========================================
+
+The top's cell count has no maximum.
+The limit of 200 added or moved cells applies to each slice, whose change now adds 61 cells and removes 4.
+The slice's script (``flow/flc_slice/eco.tcl``) had the same fault: its hold repair added 8 ``HB1xp67`` and ``HB2xp67`` buffers and sized two base hold buffers from ``BUFx2`` to them.
+It now applies the same list and ends with the same check, which fails on the previous result with those 10 cells and passes on the new one.
+
+The project's proof (``make eco-top-eqcheck``) with the patched synthesis' stages as hints ended undecided after 12 minutes, and so did a copy whose new registers took the RTL's bracketed names.
+The routed netlist keeps the generated names of the base synthesis, and the patched synthesis gives the same names to other signals.
+Without hints the proof passes:
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free
+   (not paired one to one), assuming inputs held at constants: scan_en=0; ...
+
+With ``eco_ring_agree`` and ``eco_ring_disagree`` swapped on one mirror bit, the same proof ended undecided (exit 2), so it does not pass a faulty copy.
+The scan shift simulation of the changed top with the changed slices (``make eco-scan-top``) passes on all 72 chains, chain 71 now holding 80 flops.
+A partial sign-off run (``--only frozen,equiv,rtl,crossings,structure,slack,clocks,electrical,goals,placement,routing,antenna``) passed frozen, equiv, rtl, crossings, structure, slack, clocks, electrical, placement and routing.
+Its goals check passed ``eco_cells`` (212) and erred on the two bench figures, which only the bench check measures.
+
+The base top itself holds 6,742 cells of excluded masters (``INVxp33``, ``NOR2xp67``, ``INVxp67``, ``NAND2xp67``), which the flow's floorplan step places when its setup repair runs before any stage has applied the list.
+The change leaves them as they are.
+The bench, coverage, mutants, power, IR, DRC, LVS and levels checks were not run on this layout, and the slice's own sign-off was not run again.

@@ -22,4 +22,4 @@ top_route_scan_enable_kept,flc_top,route,13.0,0.00,3.8,9,0,8498,61030,scan enabl
 top_route_port_buffers_kept,flc_top,route,14.5,0.00,13.4,6,0,8516,61098,input port buffers kept from the repairs (ring_rst_n); 11364 hold buffers; SLVT 5.4%
 top_supply_mesh,flc_top,final,35.7,0.0,16.3,1/0,0,,,M6/M7 mesh over the slices; five-row stacks; M4-M5 hold nothing at global route
 eco_slice_epoch,flc_slice,final,80.8,0.0,10.4,,0,3073.5,19293,epoch change on the routed slice; 62 cells added and 4 removed; epoch registers renamed without a bit index
-eco_top_epoch,flc_top,final,33.7,0.0,16.3,,0,,60661,epoch change on the routed top; 164 cells added and 16 tie cells removed; drain held two cycles
+eco_top_epoch,flc_top,final,33.7,0.0,16.2,,0,,60708,epoch change on the routed top with the ring node's epoch mirror; 212 cells added and 17 removed; repairs limited to the flow's cell list
