@@ -38,8 +38,15 @@ Cells that the flow excludes
 The repairs inside the top's ECO script ran without the flow's excluded cells and placed ``xp`` sizes.
 Both ECO scripts now apply the flow's ``DONT_USE_CELLS`` before any repair and end with a check that stops the stage if an added or resized cell is one that the list excludes.
 The scan flops are the ``SDFH`` twins that the flow's own scan swap places, as in the base.
-The slice's script runs no repair and creates only allowed cells, so its result is unchanged: 62 cells added and 4 removed, against the limit of 200 per slice.
-The top's script was redone together with the ring node's epoch mirror below (``runs/flc_top_eco.rst``): 212 cells added and 17 removed, none resized and none excluded.
+The slice's script had the same fault: its hold repair placed eight ``HB1xp67`` and ``HB2xp67`` buffers and resized two base ``BUFx2`` to them, and the new check fires on those ten cells of the old result.
+Rerun with the list, the slice adds 61 cells and removes 4, none excluded, against the limit of 200 per slice.
+The top's script was redone together with the ring node's epoch mirror below (``runs/flc_top_eco.rst``): 212 cells added and 17 removed, none resized and none excluded; the old script placed 26 excluded cells.
+
+The base top does not keep to the list either.
+Its final layout holds 6,742 logic cells of ``xp`` sizes (4,009 ``INVxp33``, 2,380 ``NOR2xp67``, 318 ``INVxp67`` and others), none of which the synthesized netlist has: the floorplan stage's setup repair resized 11,327 instances (``2_1_floorplan.log``).
+The platform's list, which the top's flow takes, excludes every ``xp`` size, and why that repair did not keep to it was not found in the time of this record.
+The slice holds none.
+The base top is signed off with them, since sign-off holds no cell list, and rebuilding it with the list would change both revisions of the top; it stays open in the README.
 The top holds no slice's cells, and the limit of 200 added or moved cells applies to each slice, so the top's count stands on its own with no limit of its own.
 
 Proof of the changed slice
