@@ -95,7 +95,11 @@ Run on the base top             Windows   Not checked by a run above  Judged mar
 ==============================  ========  ==========================  ==============
 Whole sign-off run, seed 0      362       362                         0
 ``--seed 1``                    362       153                         0
+``--seed 2``                    362       131                         0
 ==============================  ========  ==========================  ==============
+
+The three runs on the base top checked 646 distinct windows of 1,806, with no judged marker.
+Every marker that the deck drew lies in the rules that stock blocks break too, which the check does not judge.
 
 Power figures
 -------------
