@@ -265,7 +265,7 @@ The Straps column counts the straps under the pads, summed over the bumps of the
 With these feeds the routed base revision drops 1.63% on ``VDD`` and 1.78% on ``VSS`` in the top (``runs/flc_top_signoff.rst``).
 A coarser bump pitch, or feeds that do not land on those straps, will break the 2% share.
 
-The block's full-load power at TT with the workload's activity is about 142 mW (203 mA at 0.7 V): 22.7 mW of the top's own cells, 2.9 mW of cells in each slice and 3 mW for each of the 32 SRAMs at a read every cycle.
+The block's full-load power at TT with the workload's activity is about 142 mW (203 mA at 0.7 V): 22.9 mW of the top's own cells, 2.9 mW of cells in each slice and 3 mW for each of the 32 SRAMs at a read every cycle.
 The sign-off power figures (27.3 mW a slice, 241.2 mW for the block) count each SRAM twice, at its Liberty power and again at the specification's 3 mW, so the IR figures that rest on them are conservative.
 The SRAM figures, and the IR figures built on them, rest on the macro's typical-only model and are estimates.
 

@@ -108,3 +108,10 @@ Power figures
 The slice's 27.3 mW is 2.9 mW of standard cells, 12.4 mW of SRAMs from their Liberty and 12.0 mW that the locked ``power.macro_mw`` adds to each SRAM on top of its Liberty power.
 Each SRAM is thus counted at about 6.1 mW, twice the requirement's 3 mW, so the IR figures are conservative.
 The locked limit is left as it is.
+
+Result
+------
+
+The release run of commit 3a8245a from a fresh clone, at 4 layout threads and 5 cores a sign-off run, gave SIGNOFF PASS with the release bars on all four configurations and passed every proof and own check, in 91 minutes (``runs/release_1.0.rst``).
+``signoff/pending`` stays empty.
+What stays open is in the README's list of known weaknesses.

@@ -7,18 +7,19 @@ The SRAMs and, at the top, the slices are left out of the sums, and the slice's 
 ==========================  ==============  ==============
 Standard cells              Full load (mW)  Idle (mW)
 ==========================  ==============  ==============
-One slice                   2.904           0.005
-Top's own logic             22.724          3.531
-Block (top + 8 slices)      45.953          3.575
+One slice                   2.904           0.006
+Top's own logic             22.896          3.634
+Block (top + 8 slices)      46.125          3.679
 ==========================  ==============  ==============
 
 .. code-block:: text
 
-   FIGURE idle_power_ratio 0.0778
-   PASS idle power is 7.8% of full load, within 15%
+   FIGURE idle_power_ratio 0.0798
+   PASS idle power is 8.0% of full load, within 15%
 
 The slices' gates close completely when no work is outstanding, so a slice idles at 0.2% of its load.
 What remains at the top is its clock tree down to the unit gates, the ring node and the always-clocked reset and port stages.
+The figures are those of the release run (``runs/release_1.0.rst``).
 The runs behind it: ``build/signoff/power/flc_slice.load``, ``flc_slice.idle``, ``flc_top.load`` and ``flc_top.idle`` (``make idle-power``).
 The check fails on ``tests/cases/idle_power_half``, a block at half its full load (``make idle-power-fault``).
 
@@ -44,5 +45,5 @@ The slice's total at the requirement's count is 2.9 mW of cells and 12.0 mW of S
 The IR figures of both levels (1.63% and 1.78% at the top) rest on the doubled count and are high by the same margin, so they stand as conservative.
 The locked limit is kept as it is, and the double count is listed in the README.
 
-The top's sign-off power (241.2 mW in runs/signoff.csv) counts each of the eight slices at its own run's 27.3 mW and the top's own cells at 22.7 mW.
+The top's sign-off power (241.2 mW in runs/signoff.csv) counts each of the eight slices at its own run's 27.3 mW and the top's own cells at 22.9 mW (release run).
 The idle-power check sums standard cells alone, because the requirement on idle power is a standard-cell target.

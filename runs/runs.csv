@@ -23,3 +23,7 @@ top_route_port_buffers_kept,flc_top,route,14.5,0.00,13.4,6,0,8516,61098,input po
 top_supply_mesh,flc_top,final,35.7,0.0,16.3,1/0,0,,,M6/M7 mesh over the slices; five-row stacks; M4-M5 hold nothing at global route
 eco_slice_epoch,flc_slice,final,80.8,0.0,10.4,,0,3073.5,19293,epoch change on the routed slice; 62 cells added and 4 removed; epoch registers renamed without a bit index
 eco_top_epoch,flc_top,final,33.7,0.0,16.2,,0,,60708,epoch change on the routed top with the ring node's epoch mirror; 212 cells added and 17 removed; repairs limited to the flow's cell list
+release_1_0_slice,flc_slice,final,77.0,0.0,12.2,,0,3066.3,,release 1.0 at 3a8245a from a fresh clone; SIGNOFF PASS with the release bars; 28 checks
+release_1_0_slice_eco,flc_slice,final,75.9,0.0,10.2,,0,3073.7,,release 1.0 at 3a8245a; ECO slice with the flow's cell list (61 added); SIGNOFF PASS with the release bars; 29 checks
+release_1_0_top,flc_top,final,48.4,0.0,17.2,,0,8409.7,,release 1.0 at 3a8245a; SIGNOFF PASS with the release bars; 29 checks; IR 1.79%
+release_1_0_top_eco,flc_top,final,46.6,0.0,17.2,,0,8437.6,,release 1.0 at 3a8245a; ECO top with the epoch mirror (212 added); SIGNOFF PASS with the release bars; 30 checks
