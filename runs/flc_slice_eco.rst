@@ -86,3 +86,12 @@ The third whole run, with the base's twelve runs as the bench and the seven epoc
    SIGNOFF PASS flc_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The second whole run had kept only five base runs beside the seven epoch cases, to stay within twelve bench runs, and its mutant check caught 19 of 30.
+
+Cell list and release
+---------------------
+
+The script's hold repair ran without the flow's list of excluded cells: the result above held eight ``HB1xp67`` and ``HB2xp67`` buffers and two base ``BUFx2`` resized to them.
+The script now applies the flow's ``DONT_USE_CELLS`` before its repair and stops if an added or resized cell is one that the list excludes, which it did on those ten cells of the old result.
+Rerun with the list, the change adds 61 cells and removes 4, none excluded.
+The epoch cases now run inside the bench's twelve runs, and the extra bench is gone.
+In release 1.0 the changed slice gave SIGNOFF PASS with the release bars, 29 checks, +75.9 ps setup and +10.2 ps hold (``runs/release_1.0.rst``).
