@@ -55,7 +55,7 @@ Proof of the changed slice
 --------------------------
 
 The project's proof of the routed changed slice against the patched RTL (``make eco-slice-eqcheck``) ended undecided, which is a failure.
-The chain is now closed by a proof that completes: ``make eco-slice-synth-eqcheck`` proves the patched RTL equal to its synthesized netlist (EQUIVALENT, exit 0, registers free, ``scan_en`` held at 0, the four SRAMs compared at their pins), and sign-off's ``equiv`` check proves that netlist equal to the routed one.
+The chain is now closed by a proof that completes: ``make eco-slice-synth-eqcheck`` proves the patched RTL equal to its synthesized netlist (a complete proof, registers free, ``scan_en`` held at 0, the four SRAMs compared at their pins), and sign-off's ``equiv`` check proves that netlist equal to the routed one.
 Run against the base slice's netlist, the same proof finds 1,014 points that differ, the epoch bits of the SRAM write data first, so it can fail.
 What the chain leaves out: the scan outputs and shift mode, which the project's scan shift simulation covers, and the inside of the SRAMs.
 The routed proof stays a target and is not relied on.

@@ -136,12 +136,7 @@ It now applies the same list and ends with the same check, which fails on the pr
 
 The project's proof (``make eco-top-eqcheck``) with the patched synthesis' stages as hints ended undecided after 12 minutes, and so did a copy whose new registers took the RTL's bracketed names.
 The routed netlist keeps the generated names of the base synthesis, and the patched synthesis gives the same names to other signals.
-Without hints the proof passes:
-
-.. code-block:: text
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free
-   (not paired one to one), assuming inputs held at constants: scan_en=0; ...
+Without hints the proof completes in 18 s with the two designs equal, registers free and ``scan_en`` held at 0.
 
 With ``eco_ring_agree`` and ``eco_ring_disagree`` swapped on one mirror bit, the same proof ended undecided (exit 2), so it does not pass a faulty copy.
 The scan shift simulation of the changed top with the changed slices (``make eco-scan-top``) passes on all 72 chains, chain 71 now holding 80 flops.
