@@ -59,6 +59,7 @@ The chain is now closed by a proof that completes: ``make eco-slice-synth-eqchec
 Run against the base slice's netlist, the same proof finds 1,014 points that differ, the epoch bits of the SRAM write data first, so it can fail.
 What the chain leaves out: the scan outputs and shift mode, which the project's scan shift simulation covers, and the inside of the SRAMs.
 The routed proof stays a target and is not relied on.
+It was tried three ways, each ending undecided with no relation found between the registers: with the patched synthesis' stages as hints (10 minutes), with no hints (7 minutes at 8 threads), and with the base synthesis' stages, whose generated names the routed netlist keeps (6.5 minutes).
 
 The top's ECO is proved both ways: the routed top against the patched RTL (``make eco-top-eqcheck``), which completes once it takes no hints from a synthesis whose generated names differ from the routed netlist's, and the synthesized top against the patched RTL (``make eco-top-synth-eqcheck``).
 
