@@ -109,7 +109,7 @@ Release run, seed 0             362       362                         0
 
 The three runs on each top checked 646 distinct windows of the base top and 645 of the ECO top, of 1,806, with no judged marker.
 The base top's seed-0 run is the whole run on the rebuilt layout, whose DEF the release run repeated byte for byte; the ECO top's is the release run's own.
-The windows not drawn are those with the fewest wires, since the draw favours wire-dense windows.
+The draw favours windows with more wires, so those not yet drawn hold fewer wires on the whole.
 Every marker that the deck drew lies in the rules that stock blocks break too, which the check does not judge.
 
 Power figures
