@@ -7,6 +7,10 @@ EQUIV_EXE ?= eqcheck
 
 ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE)
 
+# wire estimates that follow extraction, and a hold repair after routing that pads only the ends that miss
+LAYER_RC = tools/layer_rc.tcl
+HOLD_REPAIR_ARGS = -hold_missed_only
+
 # synthesis libraries, slow corner
 ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_VT = L R SL
