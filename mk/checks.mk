@@ -71,3 +71,59 @@ eco-drc-seeds: eco-top-layout
 drc-windows:
 	$(PYTHON_EXE) scripts/drc_windows.py --def $(TOP_FINAL_DEF) $(BUILD)/signoff/flc_top $(wildcard $(DRC_SEED_RUNS)/base-seed*)
 	$(PYTHON_EXE) scripts/drc_windows.py --def $(ECO_TOP_FINAL)/flc_top.def $(BUILD)/signoff/flc_top_eco $(wildcard $(DRC_SEED_RUNS)/eco-seed*)
+
+# excluded cells in any DEF, where the flow's own scan flops, clock gates and fill cells pass
+CELLS_CHECK_DEFS ?= $(TOP_PLACED_DEF) $(TOP_FINAL_DEF) $(SLICE_FINAL_DEF) $(ECO_SLICE_FINAL_DEF) $(ECO_TOP_FINAL)/flc_top.def
+CELL_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELLS_CHECK = python3 scripts/check_floorplan.py --cells-only --dont-use '$(FLOW_DONT_USE)' $(addprefix --lef ,$(CELL_LEFS))
+
+.PHONY: cells-check slice-check-fault cells-check-fault
+
+cells-check:
+	@status=0; \
+	for def in $(CELLS_CHECK_DEFS); do \
+		echo "$$def"; \
+		if [ -f $$def ]; then $(CELLS_CHECK) --def $$def || status=1; else echo "FAIL no DEF at $$def"; status=1; fi; \
+	done; \
+	exit $$status
+
+# a copy of the placed slice with four planted cells: an xp buffer, a scan flop of a drive that the swap never makes,
+# a scan flop cut off scan_en and a clock gate outside its wrapper
+CHECK_FAULT ?= $(BUILD)/check_fault
+CHECK_FAULT_DEF = $(CHECK_FAULT)/flc_slice_placed.def
+
+$(CHECK_FAULT_DEF): $(SLICE_PLACED_DEF) mk/checks.mk
+	rm -rf $(CHECK_FAULT) && mkdir -p $(CHECK_FAULT)
+	@pick() { awk -v master=$$1 '$$1 == "-" && $$3 == master { print $$2 }' $(SLICE_PLACED_DEF) | sed -n $${2}p; }; \
+	export BUFFER=$$(pick BUFx2_ASAP7_75t_R 1) RESIZED=$$(pick SDFHx1_ASAP7_75t_R 1) \
+		UNENABLED=$$(pick SDFHx1_ASAP7_75t_R 2) GATE=$$(pick ICGx1_ASAP7_75t_R 1); \
+	for name in "$$BUFFER" "$$RESIZED" "$$UNENABLED" "$$GATE"; do \
+		[ -n "$$name" ] || { echo "FAIL $(SLICE_PLACED_DEF) lacks a cell to plant a fault on"; exit 1; }; \
+	done; \
+	awk '$$1 == "-" && $$2 == ENVIRON["BUFFER"] { sub(/ BUFx2_ASAP7_75t_R /, " HB1xp67_ASAP7_75t_R ") } \
+		$$1 == "-" && $$2 == ENVIRON["RESIZED"] { sub(/ SDFHx1_ASAP7_75t_R /, " SDFHx4_ASAP7_75t_R ") } \
+		{ pin = "( " ENVIRON["UNENABLED"] " SE )"; at = index($$0, pin); \
+		  if (at) $$0 = substr($$0, 1, at - 1) substr($$0, at + length(pin)) } \
+		{ name = " " ENVIRON["GATE"] " "; at = index($$0, name); \
+		  if (at) $$0 = substr($$0, 1, at + length(name) - 2) "_copy" substr($$0, at + length(name) - 1) } \
+		{ print }' $(SLICE_PLACED_DEF) > $@.new; \
+	printf '%s\n' "FAIL HB1xp67_ASAP7_75t_R on $$BUFFER is excluded by *xp*_ASAP7*" \
+		"FAIL SDFHx4_ASAP7_75t_R on $$RESIZED is excluded by SDF*" \
+		"FAIL SDFHx1_ASAP7_75t_R on $$UNENABLED has SE off scan_en" \
+		"FAIL ICGx1_ASAP7_75t_R on $${GATE}_copy is not a clock-gate wrapper's cell" > $(CHECK_FAULT)/expected.txt
+	mv $@.new $@
+
+# both checks must fail on the copy and name each planted cell
+define check_fault
+@if $(1) > $(2) 2>&1; then echo "FAIL the check passed $(CHECK_FAULT_DEF)"; exit 1; fi
+@grep -Fx -f $(CHECK_FAULT)/expected.txt $(2)
+@test $$(grep -cFx -f $(CHECK_FAULT)/expected.txt $(2)) -eq 4 || { echo "FAIL a planted cell is not named in $(2)"; exit 1; }
+endef
+
+slice-check-fault: $(CHECK_FAULT_DEF)
+	$(call check_fault,$(SLICE_CHECK) --def $(CHECK_FAULT_DEF),$(CHECK_FAULT)/slice-check.log)
+	@echo "the slice check fails on the faulty copy, as it must"
+
+cells-check-fault: $(CHECK_FAULT_DEF)
+	$(call check_fault,$(MAKE) --no-print-directory cells-check CELLS_CHECK_DEFS=$(CHECK_FAULT_DEF),$(CHECK_FAULT)/cells-check.log)
+	@echo "the excluded-cell check fails on the faulty copy, as it must"

@@ -13,7 +13,7 @@ ci-function:
 	signoff run signoff/flc_top.toml --only $(TOP_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/flc_top.function
 
 # the slice through placement, held to its constraints, floorplan and scan targets, and proved equal to the RTL
-ci-slice: slice-place slice-placed-check slice-check slice-eqcheck scan-slice scan-fault
+ci-slice: slice-place slice-placed-check slice-check slice-check-fault slice-eqcheck scan-slice scan-fault
 
 # constraints and taps of both levels before routing
 ci-early: slice-place slice-views top-synth

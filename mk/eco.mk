@@ -47,7 +47,7 @@ ECO_SLICE_ORFS = $(SLICE_ORFS) WORK_HOME=$(ECO_SLICE_WORK) FLOW_VARIANT=eco
 
 eco-slice-edit: $(ECO_SLICE_RESULTS)/6_1_fill.odb
 
-$(ECO_SLICE_RESULTS)/6_1_fill.odb: $(SLICE_RESULTS)/6_final.odb $(SLICE_FLOW)/eco.tcl $(SLICE_SDC)
+$(ECO_SLICE_RESULTS)/6_1_fill.odb: $(SLICE_RESULTS)/6_final.odb $(SLICE_FLOW)/eco.tcl $(SLICE_SDC) $(LAYER_RC)
 	@mkdir -p $(@D)
 	$(ECO_SLICE_ORFS) run RUN_SCRIPT=$(abspath $(SLICE_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=eco_edit \
 		ECO_BASE_ODB=$(SLICE_RESULTS)/6_final.odb ECO_ODB=$@.new ECO_SDC=$(abspath $(SLICE_SDC)) \

@@ -35,11 +35,11 @@ ECO_TOP_ORFS = cd $(ECO_TOP_BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOM
 	NUM_CORES=$(THREADS) FLC_TOP_NETLIST=$(abspath $(ECO_TOP_NETLIST)) \
 	FLC_SLICE_LEF=$(abspath $(ECO_TOP_SLICE_LEF)) FLC_SLICE_LIB_SLOW=$(abspath $(ECO_TOP_SLICE_LIB)) \
 	FLC_SLICE_LIB_FAST=$(abspath $(ECO_TOP_SLICE_LIB_FAST)) FLC_SLICE_GDS=$(abspath $(ECO_TOP_SLICE_GDS)) \
-	$(ORFS_TOOLS) $(TOP_PNR_SETTINGS)
+	$(ORFS_TOOLS) $(TOP_PNR_SETTINGS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(LAYOUT_ESTIMATES)
 
 eco-top-layout: $(ECO_TOP_FINAL)/flc_top.def $(ECO_TOP_BUILD)/reports/final_timing.txt
 
-$(ECO_TOP_RESULTS)/5_route.odb: $(ECO_TOP_BASE) $(ECO_TOP_FLOW)/eco.tcl $(ECO_TOP_FLOW)/global_route.tcl $(ECO_TOP_SLICE_LIB)
+$(ECO_TOP_RESULTS)/5_route.odb: $(ECO_TOP_BASE) $(ECO_TOP_FLOW)/eco.tcl $(ECO_TOP_FLOW)/global_route.tcl $(ECO_TOP_SLICE_LIB) $(LAYER_RC)
 	rm -rf $(ECO_TOP_BUILD)/orfs && mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_BUILD)/reports
 	cp $(ECO_TOP_BASE) $(ECO_TOP_RESULTS)/base.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/base.sdc

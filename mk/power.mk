@@ -1,7 +1,7 @@
 # standard-cell idle power against full load, from sign-off power runs over the workload's two windows
 POWER_RUNS = $(BUILD)/signoff/power
 
-.PHONY: idle-power idle-power-fault
+.PHONY: idle-power idle-power-fault eco-idle-power
 
 idle-power:
 	signoff run signoff/flc_slice.toml --only power -j $(THREADS) --out $(POWER_RUNS)/flc_slice.load
@@ -21,3 +21,14 @@ idle-power-fault:
 	else \
 		tail -1 $(BUILD)/idle_power_fault.log; \
 	fi
+
+# the same figures for the ECO revision
+eco-idle-power:
+	signoff run signoff/flc_slice_eco.toml --only power -j $(THREADS) --out $(POWER_RUNS)/flc_slice_eco.load
+	signoff run signoff/flc_slice_eco.toml --only power -j $(THREADS) -D power_from=idle_start_ns -D power_to=idle_end_ns \
+		--out $(POWER_RUNS)/flc_slice_eco.idle
+	signoff run signoff/flc_top_eco.toml --only power -j $(THREADS) --out $(POWER_RUNS)/flc_top_eco.load
+	signoff run signoff/flc_top_eco.toml --only power -j $(THREADS) -D power_from=idle_start_ns -D power_to=idle_end_ns \
+		--out $(POWER_RUNS)/flc_top_eco.idle
+	python3 scripts/idle_power.py --slice-load $(POWER_RUNS)/flc_slice_eco.load --slice-idle $(POWER_RUNS)/flc_slice_eco.idle \
+		--top-load $(POWER_RUNS)/flc_top_eco.load --top-idle $(POWER_RUNS)/flc_top_eco.idle

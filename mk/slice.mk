@@ -31,17 +31,17 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(SLICE_FLOW)/config.mk) WORK_HOME=$(SLICE_WORK) \
 	FLC_SLICE_NETLIST=$(abspath $(SLICE_NETLIST)) FLC_SLICE_SUMMARY=$(abspath $(SLICE_SUMMARY)) \
 	NUM_CORES=$(THREADS) $(ORFS_TOOLS) $(SLICE_PNR_SETTINGS) \
-	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(LAYOUT_ESTIMATES)
 # the synthesized netlist is copied by the flow's first step, which would otherwise run again on every call
 SLICE_ORFS_KEEP = -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
 
 # content stamps: a stage runs again only when the text of one of its inputs changes
-SLICE_FLOORPLAN_INPUTS = $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/macro_place.tcl \
+SLICE_FLOORPLAN_INPUTS = $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/macro_place.tcl $(LAYER_RC) \
 	$(SLICE_FLOW)/pdn.tcl $(SLICE_FLOW)/pin_access.tcl flow/common/scan_swap.tcl scripts/slice_outline.py
 SLICE_PLACE_INPUTS = flow/common/scan_stitch.tcl
 SLICE_CTS_INPUTS = $(SLICE_FLOW)/route.mk $(SLICE_FLOW)/cts_prepare.tcl $(SLICE_FLOW)/cts_repair.tcl $(SLICE_FLOW)/modes.tcl \
-	$(SLICE_SDC_SHIFT) tools/slice_layout.mk
-SLICE_ROUTE_INPUTS = $(SLICE_FLOW)/fill_rows.tcl
+	$(SLICE_FLOW)/global_route_stage.tcl flow/common/repair_args.tcl $(SLICE_SDC_SHIFT) tools/slice_layout.mk
+SLICE_ROUTE_INPUTS = $(SLICE_FLOW)/fill_rows.tcl flow/common/hold_repair.tcl
 
 $(SLICE_BUILD)/stamps/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -85,6 +85,7 @@ $(SLICE_GP_NETLIST): $(SLICE_RESULTS)/3_place.odb $(SLICE_FLOW)/export.tcl
 $(SLICE_REPORTS)/place_timing.txt: $(SLICE_RESULTS)/3_place.odb $(SLICE_FLOW)/report_place.tcl $(SLICE_SDC)
 	@mkdir -p $(@D)
 	SLICE_LIBS='$(SLICE_SLOW_LIBS)' SLICE_RESULTS=$(SLICE_RESULTS) SLICE_SDC=$(SLICE_SDC) \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(LAYOUT_ESTIMATES) \
 		$(PNR_EXE) -threads $(THREADS) -exit $(SLICE_FLOW)/report_place.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	grep -v '^generated-by' $@.log > $@ && rm $@.log
 	grep -E '^(wns|tns)' $@
@@ -118,6 +119,12 @@ $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_BUILD)/stamps
 	python3 flow/common/judge_global_route.py --log $(SLICE_WORK)/logs/asap7/flc_slice/base/5_1_grt.log \
 		--timing $(SLICE_REPORTS)/grt_timing.txt --wns-floor $(SLICE_GRT_WNS_FLOOR) --hold-floor $(SLICE_GRT_HOLD_FLOOR)
 	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	mv $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route_unrepaired.odb
+	@mkdir -p $(SLICE_REPORTS)
+	$(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/common/hold_repair.tcl) RUN_LOG_NAME_STEM=5_4_hold_repair \
+		HOLD_REPAIR_IN=5_route_unrepaired.odb HOLD_REPAIR_OUT=$(SLICE_RESULTS)/5_route.odb > $(SLICE_REPORTS)/hold_repair.log 2>&1 \
+		|| { grep -E 'Error|ERROR' $(SLICE_REPORTS)/hold_repair.log | head; tail -5 $(SLICE_REPORTS)/hold_repair.log; exit 1; }
+	grep '^hold repair' $(SLICE_REPORTS)/hold_repair.log
 
 # final report, GDS and the files that sign-off reads
 slice-final: $(SLICE_FINAL_DEF) $(SLICE_FINAL_GDS) $(SLICE_REPORTS)/final_timing.txt
@@ -142,6 +149,7 @@ $(SLICE_REPORTS)/cts_timing.txt $(SLICE_REPORTS)/grt_timing.txt $(SLICE_REPORTS)
 	@mkdir -p $(@D)
 	SLICE_SLOW_LIBS='$(SLICE_SLOW_LIBS)' SLICE_FAST_LIBS='$(SLICE_FAST_LIBS)' SLICE_SDC=$(SLICE_SDC) SLICE_SDC_SHIFT=$(SLICE_SDC_SHIFT) \
 		SLICE_ODB=$(SLICE_RESULTS)/$(word 1,$(SLICE_STAGE)) SLICE_PARASITICS=$(word 2,$(SLICE_STAGE)) \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(LAYOUT_ESTIMATES) \
 		$(PNR_EXE) -threads $(THREADS) -exit $(SLICE_FLOW)/report_stage.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	grep -v '^generated-by' $@.log > $@ && rm $@.log
 	grep -E '^(wns|hold|tns)' $@
@@ -177,13 +185,15 @@ SLICE_SIGNOFF = $(firstword $(wildcard signoff/flc_slice.toml) $(SLICE_BUILD)/fl
 slice-early: $(SLICE_PLACED_DEF)
 	signoff run $(SLICE_SIGNOFF) --early $(SLICE_PLACED_DEF)
 
-# floorplan and scan targets
+# floorplan and scan targets, and no excluded cell
+SLICE_CHECK = python3 scripts/check_floorplan.py --config $(SLICE_FLOW)/config.mk --dont-use '$(FLOW_DONT_USE)' \
+	--lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+	--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
 slice-check: $(SLICE_PLACED_DEF)
-	python3 scripts/check_floorplan.py --def $(SLICE_PLACED_DEF) --config $(SLICE_FLOW)/config.mk \
-		--lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
-		--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-		--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-		--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+	$(SLICE_CHECK) --def $(SLICE_PLACED_DEF)
 
 # what CI must catch before routing: unconstrained endpoints, unmatched constraints, illegal macros, open supplies
 slice-placed-check: $(SLICE_RESULTS)/3_place.odb

@@ -31,7 +31,7 @@ TOP_ORFS = cd $(TOP_BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makef
 	FLC_SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) FLC_SLICE_LIB_SLOW=$(abspath $(TOP_SLICE_LIB)) \
 	FLC_SLICE_LIB_FAST=$(abspath $(TOP_SLICE_LIB_FAST)) FLC_SLICE_GDS=$(abspath $(TOP_SLICE_GDS)) \
 	FLC_TOP_PLACED_DEF=$(abspath $(TOP_PLACED_DEF)) FLC_TOP_PLACED_NETLIST=$(abspath $(TOP_PLACED_NETLIST)) \
-	$(ORFS_TOOLS) $(TOP_PNR_SETTINGS)
+	$(ORFS_TOOLS) $(TOP_PNR_SETTINGS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(LAYOUT_ESTIMATES)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-bumps top-bumps-check top-early top-channels top-picture \
 	top-clean top-inputs
@@ -62,21 +62,22 @@ $(TOP_BUILD)/stamps/synth: top-inputs
 $(TOP_BUILD)/stamps/floorplan: top-inputs $(TOP_NETLIST)
 	$(call top_stamp,$(TOP_NETLIST) $(TOP_SDC_FUNC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FAST) $(TOP_FLOW)/config.mk \
 		$(TOP_FLOW)/floorplan.py $(TOP_FLOW)/macro_place.tcl $(TOP_FLOW)/io.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/pdn_after.tcl \
-		flow/common/scan_swap.tcl,$(THREADS))
+		flow/common/scan_swap.tcl $(LAYER_RC),$(THREADS) $(HOLD_REPAIR_ARGS))
 
 $(TOP_BUILD)/stamps/place: top-inputs $(TOP_BUILD)/stages/floorplan
 	$(call top_stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/port_buffers.tcl $(TOP_FLOW)/scan_enable.tcl \
 		$(TOP_FLOW)/report_place.tcl flow/common/scan_stitch.tcl,$(THREADS))
 
 $(TOP_BUILD)/stamps/cts: top-inputs $(TOP_BUILD)/stages/place
-	$(call top_stamp,$(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/route.mk $(TOP_FLOW)/cts_prepare.tcl $(TOP_FLOW)/cts_repair.tcl \
+	$(call top_stamp,$(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/route.mk $(TOP_FLOW)/cts_repair.tcl \
 		tools/top_layout.mk,$(THREADS))
 
 $(TOP_BUILD)/stamps/grt: top-inputs $(TOP_BUILD)/stages/cts
-	$(call top_stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/global_route.tcl,$(THREADS))
+	$(call top_stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/global_route_stage.tcl flow/common/repair_args.tcl,$(THREADS))
 
 $(TOP_BUILD)/stamps/route: top-inputs $(TOP_BUILD)/stages/grt
-	$(call top_stamp,$(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)/fill_rows.tcl,$(THREADS))
+	$(call top_stamp,$(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)/fill_rows.tcl $(TOP_FLOW)/route_constraints.tcl \
+		flow/common/hold_repair.tcl,$(THREADS))
 
 $(TOP_BUILD)/stamps/final: top-inputs $(TOP_BUILD)/stages/route
 	$(call top_stamp,$(TOP_RESULTS)/5_route.odb $(TOP_FLOW)/final_prepare.tcl $(TOP_SLICE_GDS),$(THREADS))
@@ -126,6 +127,13 @@ $(TOP_BUILD)/stages/route: $(TOP_BUILD)/stamps/route
 	python3 flow/common/judge_global_route.py --log $(TOP_BUILD)/orfs/logs/asap7/flc_top/base/5_1_grt.log \
 		--timing $(TOP_REPORTS)/grt_timing.txt --wns-floor $(TOP_GRT_WNS_FLOOR) --hold-floor $(TOP_GRT_HOLD_FLOOR)
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	mv $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_unrepaired.odb
+	@mkdir -p $(TOP_REPORTS)
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/hold_repair.tcl) RUN_LOG_NAME_STEM=5_4_hold_repair \
+		HOLD_REPAIR_IN=5_route_unrepaired.odb HOLD_REPAIR_OUT=$(abspath $(TOP_RESULTS))/5_route.odb \
+		> $(abspath $(TOP_REPORTS))/hold_repair.log 2>&1 \
+		|| { grep -E 'Error|ERROR' $(TOP_REPORTS)/hold_repair.log | head; tail -5 $(TOP_REPORTS)/hold_repair.log; exit 1; }
+	grep '^hold repair' $(TOP_REPORTS)/hold_repair.log
 	touch $@
 
 # final report, the GDS with the slices' own merged in, and the files that sign-off reads

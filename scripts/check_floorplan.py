@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Hold a placed slice DEF and its flow settings to the floorplan and scan targets."""
+"""Hold a placed slice DEF and its flow settings to the floorplan and scan targets, and any DEF to the excluded-cell list."""
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -12,10 +13,13 @@ KEEPOUT_MIN_UM = 1.0
 TOP_LAYER = 5
 PLANNED = {("west", "lower"): "FN", ("west", "upper"): "S", ("east", "lower"): "N", ("east", "upper"): "FS"}
 PIN_EDGE_EAST = {"FN", "S"}
+CLOCK_GATE = "ICGx1_ASAP7_75t_R"
+CLOCK_GATE_INSTANCE = "u_icg"
 
 
-def read_lef_sizes(paths):
+def read_lef(paths):
     sizes = {}
+    classes = {}
     for path in paths:
         name = None
         with open(path) as handle:
@@ -25,7 +29,9 @@ def read_lef_sizes(paths):
                     name = words[1]
                 elif name and len(words) >= 4 and words[0] == "SIZE":
                     sizes[name] = (float(words[1]), float(words[3]))
-    return sizes
+                elif name and len(words) >= 2 and words[0] == "CLASS":
+                    classes[name] = " ".join(words[1:]).rstrip(" ;")
+    return sizes, classes
 
 
 def read_config(path):
@@ -243,19 +249,92 @@ def check(design, sizes, settings):
     return failures, notes
 
 
+def check_cells(design, classes, patterns):
+    failures = []
+    if not patterns:
+        return ["no excluded-cell list given"], []
+
+    # scan_en and the tree repair built on it, which mixes buffers and inverter pairs
+    outputs = {}
+    enable_of = {}
+    for net, pins in design.nets.items():
+        for component, pin in pins:
+            if pin == "Y":
+                outputs[component] = net
+            elif pin == "SE":
+                enable_of[component] = net
+    polarity = {}
+    frontier = [(net, False) for name, net, use, layers, location in design.pins if name == "scan_en"]
+    while frontier:
+        net, inverted = frontier.pop()
+        if net in polarity:
+            continue
+        polarity[net] = inverted
+        for component, pin in design.nets.get(net, []):
+            master = design.components.get(component, ("", None))[0]
+            if pin == "A" and component in outputs and re.match(r"(BUF|HB|INV)", master):
+                frontier.append((outputs[component], inverted != master.startswith("INV")))
+    enables = {net for net, inverted in polarity.items() if not inverted}
+
+    # the scan swap turns each DFFHQN into the SDFH of the same drive and threshold
+    twins = {"SDFH" + name[len("DFFHQN"):] for name in classes if name.startswith("DFFHQN")}
+
+    # scan flops and clock gates pass only as the swap and the wrappers place them, fill cells carry no logic
+    allowed = {"scan flops": 0, "clock gates": 0, "fill cells": 0}
+    found = {}
+    for name, (master, _) in design.components.items():
+        pattern = next((pattern for pattern in patterns if fnmatch.fnmatchcase(master, pattern)), None)
+        if not pattern:
+            continue
+        on_scan_enable = enable_of.get(name) in enables
+        wrapped = re.search(rf"(^|\.){CLOCK_GATE_INSTANCE}$", name)
+        if classes.get(master) == "CORE SPACER":
+            allowed["fill cells"] += 1
+        elif master in twins and on_scan_enable:
+            allowed["scan flops"] += 1
+        elif master == CLOCK_GATE and wrapped and on_scan_enable:
+            allowed["clock gates"] += 1
+        elif master in twins or (master == CLOCK_GATE and wrapped):
+            found.setdefault((master, "has SE off scan_en"), []).append(name)
+        elif master == CLOCK_GATE:
+            found.setdefault((master, "is not a clock-gate wrapper's cell"), []).append(name)
+        else:
+            found.setdefault((master, f"is excluded by {pattern}"), []).append(name)
+
+    for (master, reason), names in sorted(found.items(), key=lambda item: -len(item[1])):
+        if len(names) == 1:
+            failures.append(f"{master} on {names[0]} {reason}")
+        else:
+            failures.append(f"{master} on {len(names)} cells {reason}, first {names[0]}")
+    total = sum(len(names) for names in found.values())
+    notes = [f"{total} excluded cells, {allowed['scan flops']} scan flops, {allowed['clock gates']} clock gates "
+             f"and {allowed['fill cells']} fill cells"]
+    return failures, notes
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--dont-use", required=True, help="excluded cell patterns, separated by spaces")
+    parser.add_argument("--cells-only", action="store_true", help="run only the excluded-cell check")
     args = parser.parse_args()
+    if not args.cells_only and not args.config:
+        parser.error("--config is needed unless --cells-only is given")
 
-    failures, notes = check(Design(args.def_path), read_lef_sizes(args.lef), read_config(args.config))
+    design = Design(args.def_path)
+    sizes, classes = read_lef(args.lef)
+    failures, notes = check_cells(design, classes, args.dont_use.split())
+    if not args.cells_only:
+        floorplan_failures, floorplan_notes = check(design, sizes, read_config(args.config))
+        failures = floorplan_failures + failures
+        notes = floorplan_notes + notes
     for note in notes:
         print(note)
     for failure in failures:
         print(f"FAIL {failure}")
-    print("floorplan check " + ("failed" if failures else "passed"))
+    print(("excluded-cell check " if args.cells_only else "floorplan check ") + ("failed" if failures else "passed"))
     sys.exit(1 if failures else 0)
 
 

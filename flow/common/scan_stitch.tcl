@@ -1,6 +1,6 @@
 # scan chains by location
 # flops are cut into vertical strips of equal count, one strip a chain, and each chain runs up the west half
-# of its strip and down the east half, so that both ends lie near the south edge
+# of its strip and down the east half, with the flops behind one clock gate kept together
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -28,6 +28,27 @@ proc scan_clock_source {iterm} {
             return ""
         }
         set net [$input getNet]
+    }
+    return ""
+}
+
+# the clock gate or port that drives a clock pin, through buffers
+proc scan_clock_gate {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach port [$net getBTerms] {
+            return [$port getName]
+        }
+        set driver NULL
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return [expr {$driver eq "NULL" ? "" : [$driver getName]}]
+        }
+        set net [[$driver findITerm A] getNet]
     }
     return ""
 }
@@ -89,6 +110,7 @@ foreach inst [$block getInsts] {
 }
 
 set buffer [$db findMaster BUFx2_ASAP7_75t_L]
+set members {}
 dict for {clock numbers} $groups {
     set flops [lsort -integer -index 0 [dict get $domains $clock]]
     set count [llength $flops]
@@ -104,7 +126,27 @@ dict for {clock numbers} $groups {
         set half [expr {[llength $strip] / 2}]
         set west [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
         set east [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
-        set order [concat $west $east]
+
+        # the flops behind one clock gate stay together, in the order of their mean place along the chain
+        # A link between registers of two gates sees the skew between the gates' branches of the tree, and in the
+        # first routed layouts two thirds of the hold buffers stood on such links.
+        set position 0
+        set places {}
+        foreach flop [concat $west $east] {
+            set gate [scan_clock_gate [[lindex $flop 2] findITerm CLK]]
+            dict lappend places $gate $position
+            dict lappend members $gate $flop
+            incr position
+        }
+        set ranked {}
+        dict for {gate positions} $places {
+            lappend ranked [list [expr {[tcl::mathop::+ {*}$positions] / double([llength $positions])}] $gate]
+        }
+        set order {}
+        foreach entry [lsort -real -index 0 $ranked] {
+            set order [concat $order [dict get $members [lindex $entry 1]]]
+        }
+        set members {}
 
         # scan_in to the first SI
         set input [$block findBTerm "scan_in\[$chain\]"]

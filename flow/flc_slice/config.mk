@@ -23,6 +23,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export DIE_AREA := $(shell python3 $(FLC_ROOT)/scripts/slice_outline.py --summary $(FLC_SLICE_SUMMARY) --field die)
 export CORE_AREA := $(shell python3 $(FLC_ROOT)/scripts/slice_outline.py --summary $(FLC_SLICE_SUMMARY) --field core)
 export MACRO_PLACEMENT_TCL = $(FLC_SLICE_FLOW)/macro_place.tcl
+export FOOTPRINT_TCL = $(FLC_ROOT)/flow/common/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(FLC_COMMON_FLOW)/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08

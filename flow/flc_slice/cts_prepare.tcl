@@ -1,7 +1,3 @@
-# clock wire estimate
-# the tree is routed on M4 and M5, far below the platform's clock wire resistance
-set_wire_rc -clock -layer M5
-
 # SRAM clock pins
 # the tree builder would give the macros a tree of their own, clocked well ahead of the registers,
 # so their clock pins leave the clock net here and join the register tree once it is built

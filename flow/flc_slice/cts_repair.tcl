@@ -1,8 +1,9 @@
 # SRAM clock pins onto the register tree
-# each macro gets a buffer of its own beside its clock pin, fed from the tree two levels above the
+# each macro gets a buffer of its own beside its clock pin, fed from the tree three levels above the
 # nearest leaf that reaches clk through buffers alone, never behind a clock gate, since the macros run
-# on the free clock; the stage saved pays for the longer wire, so the macro is clocked near the
-# registers' mean arrival
+# on the free clock
+# The macro is clocked about one stage ahead of the registers, since its inputs need 50 ps of hold
+# and its write paths have setup to spare; two levels above the leaf cost about 440 hold buffers.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_port [$block findBTerm clk]
@@ -75,6 +76,10 @@ foreach inst [$block getInsts] {
         set parent $nearest
     }
     set source [clock_input $parent]
+    set upper [clock_driver $source]
+    if {$upper ne "NULL" && [string match BUF* [[$upper getMaster] getName]]} {
+        set source [clock_input $upper]
+    }
 
     # the buffer stands just outside the 2.16 um keep-out, towards the spine
     set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_macro_$index"]
@@ -102,7 +107,7 @@ global_connect
 source $::env(FLC_SLICE_FLOW)/modes.tcl
 estimate_parasitics -placement
 report_clock_skew
-repair_timing_helper
+repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -9,7 +9,7 @@ read_db $::env(ECO_BASE_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 foreach inst [[ord::get_db_block] getInsts] {
     set ::base_cell([$inst getName]) [$inst getPlacementStatus]
     set ::base_master([$inst getName]) [[$inst getMaster] getName]
@@ -288,30 +288,35 @@ lappend ::eco_changed_nets [$old_enable getName]
 
 # write data: bits 125:124 carry the epoch, and zero during the sweep
 set not_sweeping [pin_net {u_sweep.active$_DFFE_PP_} QN]
+set ::eco_old_write_data {}
 foreach bit {0 1} {
     set pin "wd_in\[[expr {124 + $bit}]\]"
-    set old_data [pin_net [lindex $ways 0] $pin]
     set epoch [make_net "eco_epoch_$bit"]
     add_cell "eco_epoch_$bit" INVx1_ASAP7_75t_R [list A [lindex $epoch_n $bit] Y $epoch]
     set data [make_net "eco_write_epoch_$bit"]
+
+    # a way's pin may sit behind a hold buffer of its own
     foreach macro $ways {
         set iterm [[find_inst $macro] findITerm $pin]
-        if {[$iterm getNet] ne $old_data} {
-            error "$macro/$pin is not on [$old_data getName]"
-        }
+        set old_data [$iterm getNet]
         $iterm disconnect
         $iterm connect $data
+        if {$old_data ni $::eco_old_write_data} {
+            lappend ::eco_old_write_data $old_data
+        }
     }
     add_cell "eco_write_epoch_$bit" AND2x2_ASAP7_75t_R [list A $epoch B $not_sweeping Y $data]
-    lappend ::eco_old_write_data $old_data
 }
 
 # the old write-data drivers of those bits now drive nothing
 set removed {}
-set pending $::eco_old_write_data
+set pending [lmap net $::eco_old_write_data { $net getName }]
 while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
+    set net [$block findNet [lindex $pending 0]]
     set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} {
+        continue
+    }
     set sinks 0
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -327,7 +332,7 @@ while {[llength $pending] > 0} {
     foreach iterm [$driver getITerms] {
         set input [$iterm getNet]
         if {[$iterm isInputSignal] && $input ne "NULL"} {
-            lappend pending $input
+            lappend pending [$input getName]
             lappend ::eco_changed_nets [$input getName]
         }
     }
@@ -367,7 +372,7 @@ legalize
 estimate_parasitics -placement
 repair_design
 legalize
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 legalize
 check_placement
 filler_placement $::env(FILL_CELLS)

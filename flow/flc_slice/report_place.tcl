@@ -3,7 +3,7 @@ foreach library $::env(SLICE_LIBS) {
 }
 read_db $::env(SLICE_RESULTS)/3_place.odb
 read_sdc $::env(SLICE_SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 puts "wns [format %.1f [worst_slack -max]] ps"

@@ -13,12 +13,11 @@ set_propagated_clock [all_clocks]
 read_sdc -mode shift $::env(SLICE_SDC_SHIFT)
 define_scene shift_slow -mode shift -liberty $::env(SLICE_SLOW_LIBS)
 define_scene shift_fast -mode shift -liberty $::env(SLICE_FAST_LIBS)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 # parasitics of the stage
 switch $::env(SLICE_PARASITICS) {
     placement {
-        set_wire_rc -clock -layer M5
         estimate_parasitics -placement
     }
     global_routing {

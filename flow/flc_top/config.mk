@@ -26,6 +26,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FLC_SLICE_LIB_FAST)
 export DIE_AREA := $(shell python3 $(FLC_TOP_FLOW)/floorplan.py --lef $(FLC_SLICE_LEF) --format make --field die)
 export CORE_AREA := $(shell python3 $(FLC_TOP_FLOW)/floorplan.py --lef $(FLC_SLICE_LEF) --format make --field core)
 export MACRO_PLACEMENT_TCL = $(FLC_TOP_FLOW)/macro_place.tcl
+export FOOTPRINT_TCL = $(FLC_ROOT)/flow/common/dont_use.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1

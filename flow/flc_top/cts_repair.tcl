@@ -21,7 +21,7 @@ foreach port [$block getBTerms] {
     }
 }
 
-repair_timing_helper
+repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 
 # scan enable slew
 # the functional constraints hold scan_en at 0, and the timer then drops the slew of its tree; the tree is

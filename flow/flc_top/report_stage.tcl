@@ -7,7 +7,6 @@ set_propagated_clock [all_clocks]
 # parasitics of the stage
 switch $::env(FLC_STAGE_PARASITICS) {
     placement {
-        set_wire_rc -clock -layer M5
         estimate_parasitics -placement
     }
     global_routing {

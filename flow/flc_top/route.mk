@@ -1,19 +1,24 @@
 # clock tree
 # timing is repaired in the hook after the tree, once the port delays count from the mean clock arrival
-export PRE_CTS_TCL = $(FLC_TOP_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLC_TOP_FLOW)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # repair margins
-# the first routed run lost about 7 ps of setup and 20 ps of hold from the global route's estimate to extraction
+# The hold margin covers what the global route's estimate misses against extraction (under 10 ps at 95% of the
+# repaired ends), and what extraction still finds short is repaired once routed. A setup margin of 5 ps left the
+# global route 43 ps short on the scan inputs of the slices, so setup keeps 20 ps.
 export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN = 25
+export HOLD_SLACK_MARGIN = 5
 
 # routing, signals and clock on M2 to M7 below the grid
 export MIN_CLK_ROUTING_LAYER = M4
-export PRE_GLOBAL_ROUTE_TCL = $(FLC_TOP_FLOW)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLC_TOP_FLOW)/global_route_stage.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLC_TOP_FLOW)/fill_rows.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLC_TOP_FLOW)/final_prepare.tcl
 export SKIP_REPORT_METRICS = 1
+
+# hold repair on the extracted parasitics once routed, with room for the flat timing of the whole block
+export HOLD_REPAIR_SETUP = $(FLC_TOP_FLOW)/global_route.tcl $(FLC_TOP_FLOW)/route_constraints.tcl
+export HOLD_REPAIR_MARGIN = 3

@@ -1,0 +1,113 @@
+# hold repair on the extracted parasitics of the routed database, with incremental routing
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(HOLD_REPAIR_IN) 5_route.sdc
+foreach script $::env(HOLD_REPAIR_SETUP) {
+    source $script
+}
+set_propagated_clock [all_clocks]
+
+# the flow's stages apply its list of excluded cells themselves, so a script run beside them must do so too
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set margin $::env(HOLD_REPAIR_MARGIN)
+set spef $::env(RESULTS_DIR)/5_route_hold.spef
+define_process_corner -ext_model_index 0 X
+
+proc extract {spef} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_spef $spef
+}
+
+proc report_hold {label} {
+    foreach corner {slow fast} {
+        set worst [worst_slack -corner $corner -min]
+        puts "hold repair $label: $corner hold [format %.1f $worst] ps, setup [format %.1f [worst_slack -corner $corner -max]] ps"
+    }
+}
+
+proc hold_failures {margin} {
+    set count 0
+    foreach corner {slow fast} {
+        if {[worst_slack -corner $corner -min] < $margin} {
+            incr count
+        }
+    }
+    return $count
+}
+
+extract $spef
+report_hold extracted
+
+set base_cells {}
+foreach inst [$block getInsts] {
+    dict set base_cells [$inst getName] 1
+}
+set added 0
+for {set round 1} {$round <= 2 && [hold_failures $margin]} {incr round} {
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $margin {*}$::env(HOLD_REPAIR_ARGS)
+
+    # only the new buffers move
+    set frozen {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $base_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend frozen $inst
+        }
+    }
+    detailed_placement
+    foreach inst $frozen {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+
+    # every net on a new buffer is routed again
+    set rerouted {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $base_cells [$inst getName]]} continue
+        incr added
+        dict set base_cells [$inst getName] 1
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set rerouted [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $rerouted {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "hold repair round $round: [dict size $rerouted] nets to route, $added buffers in all"
+    global_route -end_incremental
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_hold_drc.rpt -output_maze $::env(RESULTS_DIR)/hold_maze.log \
+        -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+    global_connect
+    extract $spef
+    report_hold "round $round"
+}
+
+# the router must leave no violation behind
+set markers 0
+if {[file exists $::env(REPORTS_DIR)/5_route_hold_drc.rpt]} {
+    set channel [open $::env(REPORTS_DIR)/5_route_hold_drc.rpt]
+    foreach line [split [read $channel] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+    }
+    close $channel
+}
+if {$markers > 0} {
+    utl::error FLW 50 "hold repair: the router left $markers violations"
+}
+check_antennas
+puts "hold repair: $added buffers added"
+orfs_write_db $::env(HOLD_REPAIR_OUT)

@@ -1,0 +1,3 @@
+set ::clock_tree_built 1
+read_sdc $::env(FLC_TOP_SDC)
+set_propagated_clock [all_clocks]
