@@ -24,8 +24,8 @@ File                       From                  Corner     Serves
 ``flc_top_fast.lib``       ``make handoff``      FF         Timing model of the top in the functional mode
 ``flc_top.v``              ``make top-final``               Routed netlist, for LVS, simulation and flat timing
 ``flc_top.spef``           ``make top-final``    all three  Extracted parasitics of the top
-``flc_top_func.sdc``       ``constraints/``                 The top's functional constraints, with the port budgets
-``flc_top_shift.sdc``      ``constraints/``                 The top's scan shift constraints
+``flc_top_func_*.sdc``     ``make handoff``      each       The top's functional constraints, with the port budgets
+``flc_top_shift_*.sdc``    ``make handoff``      each       The top's scan shift constraints
 ``flc_slice.gds``          ``make slice-final``             Layout of the slice, as merged into ``flc_top.gds``
 ``flc_slice.lef``          ``make slice-views``             Abstract of the slice, as the top was placed with it
 ``flc_slice_slow.lib``     ``make slice-views``  SS         Timing model of the slice, as the top was timed with it
@@ -33,15 +33,14 @@ File                       From                  Corner     Serves
 ``flc_slice_fast.lib``     ``make slice-views``  FF         Timing model of the slice, as the top was timed with it
 ``flc_slice.v``            ``make slice-final``             Routed netlist of the slice, for flat timing
 ``flc_slice.spef``         ``make slice-final``  all three  Parasitics of one slice, read under each of its eight instances
-``flc_slice_func.sdc``     ``constraints/``                 The slice's functional constraints
-``flc_slice_shift.sdc``    ``constraints/``                 The slice's scan shift constraints
+``flc_slice_func_*.sdc``   ``make handoff``      each       The slice's functional constraints
+``flc_slice_shift_*.sdc``  ``make handoff``      each       The slice's scan shift constraints
 =========================  ====================  =========  ===============================================================
 
 The Liberty corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C).
 Each model is written from the routed database and its parasitics in a session of one corner, with the functional constraints read without their ``set_driving_cell`` lines, and the top's models take the slice's model of the same corner.
-The models hold the functional mode only, so the shift mode is timed from the netlists, the parasitics and ``flc_top_shift.sdc``.
+The models hold the functional mode only, so the shift mode is timed from the netlists, the parasitics and the top's shift constraints.
 The platform has one set of extraction rules with a single model, so each level has one SPEF, and it serves all three corners.
-The SDC files source the sign-off command's helper ``/opt/signoff/sdc.tcl``, which gives ``at_mean_arrival``.
 
 The port budgets count from the mean clock arrival at the top's own registers, which the models do not carry.
 The arrivals of both clocks are given under Clocks.
@@ -139,6 +138,33 @@ In shift every data port has 4,000 ps in and out, 40% of the 10 ns period, on th
 Every minimum delay is 0, so the block meets hold against a neighbour whose register launches right at the mean arrival.
 Inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver, and every port with a load of 4 fF.
 ``rst_n`` and ``ring_rst_n`` have no budget, because they assert asynchronously, and inside the block each is bounded to one period of its own clock.
+
+Constraints
+-----------
+
+The handed-off SDC files hold the constraints of each level for each mode and Liberty corner, with the corner at the end of the name (``flc_top_func_slow.sdc``, ``flc_slice_shift_fast.sdc``).
+``make handoff`` writes them from the project's constraints and the routed layout of the revision, and the first line of each file names the make target.
+They keep the clocks, uncertainties, derates, case analysis, drives, loads and exceptions of the project's constraints, and a timer reads each of them alone.
+
+The project's constraints count the port budgets from the clock arrival at the register of the block nearest the mean arrival, which a sign-off helper finds on the routed layout and passes as a reference pin.
+The handed-off files give that register's early and late arrival as numbers instead.
+The arrival changes with the corner, so each file serves only the corner in its name.
+The delays are written as in the table below, which is how OpenSTA, and sign-off with it, counts a delay from a reference pin.
+
+==================  ===================================
+Delay               Value in the handed-off file
+==================  ===================================
+Input ``-max``      Budget plus the late arrival
+Input ``-min``      Budget plus the early arrival
+Output ``-max``     Budget minus the late arrival
+Output ``-min``     Budget minus the early arrival
+==================  ===================================
+
+``make views-check`` times the routed top in OpenSTA with the project's functional constraints and with the handed-off ones, ``flc_top_func_slow.sdc`` for setup at SS and ``flc_top_func_fast.sdc`` for hold at FF, and requires each port group's worst slack to agree within 2 ps.
+The router is not used for this comparison, because it times an output delay from a reference pin as a capture at that register, early for setup and late for hold and with credit for the shared clock path, which moves the output slacks by up to 62 ps.
+The slacks agree within 0.71 ps on the base revision and within 0.74 ps on the ECO revision (``make eco-views-check``), since the files take their arrivals from the router's timing and OpenSTA picks a neighbouring register.
+``make views-check-sdc-fault`` moves the late ``clk`` arrival of ``flc_top_func_slow.sdc`` by 3 ps, and the check fails on the four ``clk`` port groups.
+No target compares the typical files, the shift files or the slice's files.
 
 Straps, tie-offs and test
 -------------------------
@@ -294,5 +320,5 @@ The flush behaves as in the base revision.
 The new flops of the ECO revision join existing chains, so its chain lengths are those of its own ``CHAINS.txt``.
 
 The two views folders hold the same files, the top's Liberty models included.
-The SDC files are the same in both, and every other file is written from the revision's own databases.
+Every file is written from the revision's own databases, so the SDC files of the two differ in their clock arrivals.
 ``make eco-views-check`` runs the wrapper check on the ECO revision's models, and no run of it is recorded yet.

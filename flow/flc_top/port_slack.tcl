@@ -2,7 +2,7 @@ foreach library $::env(PORT_LIBS) {
     read_liberty $library
 }
 
-# routed top with its parasitics, or its timing model as the one instance of a wrapper
+# routed top with its parasitics, from its database or its netlist, or its timing model as the one instance of a wrapper
 if {[info exists ::env(PORT_MODEL)]} {
     read_liberty $::env(PORT_MODEL)
     set directions {}
@@ -34,6 +34,10 @@ if {[info exists ::env(PORT_MODEL)]} {
     close $channel
     read_verilog $wrapper
     link_design flc_top_wrapper
+} elseif {[info exists ::env(PORT_NETLIST)]} {
+    read_verilog $::env(PORT_NETLIST)
+    link_design flc_top
+    read_spef $::env(PORT_SPEF)
 } else {
     read_db $::env(PORT_ODB)
     read_spef $::env(PORT_SPEF)
@@ -75,19 +79,21 @@ foreach {group direction} {
 }
 close $figures
 
+# worst slack of each group from a figures file
+proc read_figures {path} {
+    set figures {}
+    set channel [open $path]
+    foreach line [split [string trim [read $channel]] \n] {
+        dict set figures [lindex $line 0] [lindex $line 1]
+    }
+    close $channel
+    return $figures
+}
+
 # model against the routed top
 # the wrapper holds none of the top's registers, so it counts the budgets from the clock edge at the pin, and its
 # slack is moved by the routed top's own offset between that frame and the mean register arrival
 if {[info exists ::env(PORT_ROUTED)]} {
-    proc read_figures {path} {
-        set figures {}
-        set channel [open $path]
-        foreach line [split [string trim [read $channel]] \n] {
-            dict set figures [lindex $line 0] [lindex $line 1]
-        }
-        close $channel
-        return $figures
-    }
     lassign $::env(PORT_ROUTED) mean_path edge_path
     set routed [read_figures $mean_path]
     set edge [read_figures $edge_path]
@@ -108,4 +114,23 @@ if {[info exists ::env(PORT_ROUTED)]} {
         exit 1
     }
     puts "PASS model port slacks within $::env(PORT_BOUND) ps of the routed top, $::env(PORT_CHECK) at $::env(PORT_CORNER)"
+}
+
+# the same top under other constraints, group by group
+if {[info exists ::env(PORT_SAME)]} {
+    set reference [read_figures $::env(PORT_SAME)]
+    set failed 0
+    dict for {group slack} [read_figures $::env(PORT_FIGURES)] {
+        set difference [expr {$slack - [dict get $reference $group]}]
+        puts [format "sdc %-8s %-5s %-2s standalone %+9.2f project %+9.2f difference %+6.2f" $group \
+            $::env(PORT_CHECK) $::env(PORT_CORNER) $slack [dict get $reference $group] $difference]
+        if {abs($difference) > $::env(PORT_BOUND)} {
+            puts "FAIL $group $::env(PORT_CHECK) slack [format %+.2f $slack] ps with [file tail $::env(PORT_SDC)] against [format %+.2f [dict get $reference $group]] ps"
+            set failed 1
+        }
+    }
+    if {$failed} {
+        exit 1
+    }
+    puts "PASS [file tail $::env(PORT_SDC)] gives the port slacks of the project's constraints within $::env(PORT_BOUND) ps, $::env(PORT_CHECK) at $::env(PORT_CORNER)"
 }
