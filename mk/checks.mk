@@ -27,16 +27,22 @@ fourstate-fault:
 FLAT_SLICE_RUN ?= $(BUILD)/signoff/flc_slice
 FLAT_TOP_RUN ?= $(BUILD)/signoff/flc_top
 FLAT_OUT ?= $(BUILD)/flat_timing
-FLAT_SDC_FILE ?= constraints/flc_top_func.sdc
+# the port budgets count from the top's own mean clock arrival, as the top's sign-off counts them; the helper of the
+# project's constraints would take the slices' registers into the mean in a flat session, so the handed-off
+# constraints, which hold the top's arrival of each corner as numbers, are read
+FLAT_SDC_DIR ?= $(HANDOFF)/base
+FLAT_SDC_FILE ?=
 
 .PHONY: flat-timing flat-timing-fault
 
 flat-timing:
 	@mkdir -p $(FLAT_OUT)
 	@status=0; \
-	for job in setup:SS:'$(SLICE_SLOW_LIBS)' hold:FF:'$(SLICE_FAST_LIBS)'; do \
-		check=$${job%%:*}; rest=$${job#*:}; corner=$${rest%%:*}; libs=$${rest#*:}; \
-		FLAT_CHECK=$$check FLAT_LIBS="$$libs" FLAT_SDC=$(FLAT_SDC_FILE) \
+	for job in setup:SS:slow:'$(SLICE_SLOW_LIBS)' hold:FF:fast:'$(SLICE_FAST_LIBS)'; do \
+		check=$${job%%:*}; rest=$${job#*:}; corner=$${rest%%:*}; rest=$${rest#*:}; view=$${rest%%:*}; libs=$${rest#*:}; \
+		sdc=$(if $(FLAT_SDC_FILE),$(FLAT_SDC_FILE),$(FLAT_SDC_DIR)/flc_top_func_$$view.sdc); \
+		test -f $$sdc || { echo "FAIL no constraints at $$sdc: make handoff writes them"; status=1; continue; }; \
+		FLAT_CHECK=$$check FLAT_LIBS="$$libs" FLAT_SDC=$$sdc \
 		FLAT_SLICE_NETLIST=$(FLAT_SLICE_RUN)/layout/final.v FLAT_TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v \
 		FLAT_SLICE_SPEF=$(FLAT_SLICE_RUN)/parasitics/$$corner.spef FLAT_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$$corner.spef \
 			$(PNR_EXE) -threads $(THREADS) -exit flow/common/flat_timing.tcl > $(FLAT_OUT)/$$check.log 2>&1 || status=1; \

@@ -146,4 +146,4 @@ eco-scan-top: eco-top-layout eco-slice-final
 
 eco-flat-timing:
 	$(MAKE) --no-print-directory flat-timing FLAT_SLICE_RUN=$(BUILD)/signoff/flc_slice_eco \
-		FLAT_TOP_RUN=$(BUILD)/signoff/flc_top_eco FLAT_OUT=$(ECO_BUILD)/flat_timing
+		FLAT_TOP_RUN=$(BUILD)/signoff/flc_top_eco FLAT_OUT=$(ECO_BUILD)/flat_timing FLAT_SDC_DIR=$(HANDOFF)/eco

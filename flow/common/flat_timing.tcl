@@ -8,7 +8,7 @@ read_verilog $::env(FLAT_SLICE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design flc_top
 
-# port budgets count from the built tree's mean arrival, as in sign-off
+# port budgets as the top's sign-off counts them
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]

@@ -95,18 +95,13 @@ for {set round 1} {$round <= 2 && [hold_failures $margin]} {incr round} {
 }
 
 # the router must leave no violation behind
-set markers 0
-if {[file exists $::env(REPORTS_DIR)/5_route_hold_drc.rpt]} {
+if {$added > 0} {
     set channel [open $::env(REPORTS_DIR)/5_route_hold_drc.rpt]
-    foreach line [split [read $channel] "\n"] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr markers
-        }
-    }
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
     close $channel
-}
-if {$markers > 0} {
-    utl::error FLW 50 "hold repair: the router left $markers violations"
+    if {$markers > 0} {
+        utl::error FLW 50 "hold repair: the router left $markers violations"
+    }
 }
 check_antennas
 puts "hold repair: $added buffers added"

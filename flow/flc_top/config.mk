@@ -12,6 +12,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_NETLIST_FILES = $(FLC_TOP_NETLIST)
 export SDC_FILE = $(FLC_ROOT)/constraints/flc_top_func.sdc
 export FLC_TOP_SDC = $(SDC_FILE)
+export FLC_TOP_SHIFT_SDC = $(FLC_ROOT)/constraints/flc_top_shift.sdc
 
 # hardened slice, with its slow and fast views in the two corners
 export FLC_SLICE_LEF

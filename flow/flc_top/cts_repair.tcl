@@ -24,11 +24,18 @@ foreach port [$block getBTerms] {
 repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 
 # scan enable slew
-# the functional constraints hold scan_en at 0, and the timer then drops the slew of its tree; the tree is
-# repaired here without the case, with 30% of the limit kept for the step from this estimate to extraction
-unset_case_analysis [get_ports scan_en]
+# the functional constraints hold scan_en at 0, and the timer then drops the slew of its tree, which lifting the case
+# alone did not bring back (125 ps against 313 ps in shift on one net of 19 enables), so the tree is repaired with the
+# shift mode beside the functional one, with 30% of the limit kept for the step from this estimate to extraction
+# the first named mode replaces the default one and drops its constraints, so func is read again under its name
+set_mode func
+read_sdc $::env(FLC_TOP_SDC)
+set_propagated_clock [all_clocks]
+read_sdc -mode shift $::env(FLC_TOP_SHIFT_SDC)
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+estimate_parasitics -placement
 repair_design -slew_margin 30
-set_case_analysis 0 [get_ports scan_en]
 
 # the later repairs see the tree as a constant with endless slack and would shrink its buffers, so it is kept
 set nets [list [[$block findBTerm scan_en] getNet]]

@@ -19,6 +19,8 @@ export PRE_DETAIL_ROUTE_TCL = $(FLC_TOP_FLOW)/fill_rows.tcl
 export PRE_FINAL_REPORT_TCL = $(FLC_TOP_FLOW)/final_prepare.tcl
 export SKIP_REPORT_METRICS = 1
 
-# hold repair on the extracted parasitics once routed, with room for the flat timing of the whole block
+# hold repair on the extracted parasitics once routed
+# The port budgets count from the register nearest the mean clock arrival, and two timers picked registers 4.8 ps
+# apart on one layout, which left a key input at +0.4 ps in sign-off against +4.1 ps here, so ports keep 10 ps.
 export HOLD_REPAIR_SETUP = $(FLC_TOP_FLOW)/global_route.tcl $(FLC_TOP_FLOW)/route_constraints.tcl
-export HOLD_REPAIR_MARGIN = 3
+export HOLD_REPAIR_MARGIN = 10
