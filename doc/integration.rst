@@ -161,8 +161,9 @@ Output ``-min``     Budget minus the early arrival
 ==================  ===================================
 
 ``make views-check`` times the routed top in OpenSTA with the project's functional constraints and with the handed-off ones, ``flc_top_func_slow.sdc`` for setup at SS and ``flc_top_func_fast.sdc`` for hold at FF, and requires each port group's worst slack to agree within 2 ps.
-The router is not used for this comparison, because it times an output delay from a reference pin as a capture at that register, early for setup and late for hold and with credit for the shared clock path, which moves the output slacks by up to 62 ps.
-The slacks agree within 0.71 ps on the base revision and within 0.74 ps on the ECO revision (``make eco-views-check``), since the files take their arrivals from the router's timing and OpenSTA picks a neighbouring register.
+The files are written in OpenSTA as well, from the routed netlist and its parasitics, so that the reference register and its arrivals are the ones that OpenSTA finds with the project's constraints.
+The router is not used for either, because it times an output delay from a reference pin as a capture at that register, early for setup and late for hold and with credit for the shared clock path, which moves the output slacks by up to 62 ps.
+Sign-off reads its own extraction, on which the register nearest the mean arrival can be a neighbour of OpenSTA's pick here; on one layout the two lay 4.8 ps apart at FF, and the top's repairs keep 10 ps of hold at its input ports for that reason.
 ``make views-check-sdc-fault`` moves the late ``clk`` arrival of ``flc_top_func_slow.sdc`` by 3 ps, and the check fails on the four ``clk`` port groups.
 No target compares the typical files, the shift files or the slice's files.
 

@@ -22,8 +22,8 @@ define handoff_sdc
 	corner=$${view%%:*}; libs=$${view#*:}; \
 	for mode in func:$(5) shift:$(6); do \
 		sdc=$(1)/$(2)_$${mode%%:*}_$$corner.sdc; \
-		SDC_LIBS="$$libs" SDC_ODB=$(3)/6_final.odb SDC_SPEF=$(3)/6_final.spef SDC_SOURCE=$${mode#*:} SDC_CORNER=$$corner \
-			SDC_TARGET=$@ SDC_OUT=$$sdc $(PNR_EXE) -threads $(THREADS) -exit $(TOP_FLOW)/handoff_sdc.tcl \
+		SDC_LIBS="$$libs" SDC_NETLIST=$(3)/6_final.v SDC_TOP=$(2) SDC_SPEF=$(3)/6_final.spef SDC_SOURCE=$${mode#*:} \
+			SDC_CORNER=$$corner SDC_TARGET=$@ SDC_OUT=$$sdc $(VIEWS_CHECK_TIMER) -no_splash -threads $(THREADS) -exit $(TOP_FLOW)/handoff_sdc.tcl \
 			> $$sdc.log 2>&1 || { tail -20 $$sdc.log; exit 1; }; \
 		grep '^arrival' $$sdc.log | sed "s|^|$$(basename $$sdc) |"; \
 		rm $$sdc.log; \

@@ -1,7 +1,12 @@
 foreach library $::env(SDC_LIBS) {
     read_liberty $library
 }
-read_db $::env(SDC_ODB)
+if {[info exists ::env(SDC_NETLIST)]} {
+    read_verilog $::env(SDC_NETLIST)
+    link_design $::env(SDC_TOP)
+} else {
+    read_db $::env(SDC_ODB)
+}
 read_spef $::env(SDC_SPEF)
 
 # reference pin of each clock, as the constraints choose it while they are read
