@@ -67,7 +67,7 @@ to_ns = "$power_to"
 start = "build/flc_slice/final/flc_slice.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # the write-data drivers of bits 125:124 lose their sinks and are removed, and the epoch registers join a clock leaf
-except = ["_16199_", "_16200_", "rebuffer1141", "rebuffer1142", "epoch_0$_DFF_P_", "epoch_1$_DFF_P_", "epoch_steady$_DFF_P_"]
+except = ["_16199_", "_16200_", "rebuffer1317", "rebuffer1318", "epoch_0$_DFF_P_", "epoch_1$_DFF_P_", "epoch_steady$_DFF_P_"]
 reason = "the epoch change is a scripted change of the routed slice, within 200 added or moved cells"
 
 [[goal]]

@@ -111,12 +111,11 @@ reason = "registers of multi-dimensional arrays that the rtl check cannot pair b
 [frozen]
 start = "build/flc_top/final/flc_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# the tie cells on ctl_spare[1:0] of every slice give way to the epoch, the ring reset's inverter in front of the
-# core's synchronizers goes with that reset, and the new registers join clock leaves
+# the tie cells on ctl_spare[1:0] of every slice give way to the epoch, and the new registers join clock leaves
+# the ring reset's buffers in front of the core's synchronizers keep other loads in this layout, so none goes
 except = [
     "u_slice_0_33", "u_slice_0_34", "u_slice_1_37", "u_slice_1_38", "u_slice_2_41", "u_slice_2_42", "u_slice_3_45", "u_slice_3_46",
     "u_slice_4_49", "u_slice_4_50", "u_slice_5_53", "u_slice_5_54", "u_slice_6_57", "u_slice_6_58", "u_slice_7_61", "u_slice_7_62",
-    "_45152_",
     "u_flush_control.epoch[0]$_DFFE_PP_", "u_flush_control.epoch[1]$_DFFE_PP_", "u_flush_control.epoch_ack$_DFFE_PP_",
     "u_flush_control.epoch_changing$_DFFE_PP_", "u_flush_control.epoch_run$_DFFE_PP_", "u_flush_control.intake_stopped$_DFF_P_",
     "u_flush_control.requested_epoch[0]$_DFFE_PP_", "u_flush_control.requested_epoch[1]$_DFFE_PP_",
