@@ -46,7 +46,7 @@ The base top does not keep to the list either.
 Its final layout holds 6,742 logic cells of ``xp`` sizes (4,009 ``INVxp33``, 2,380 ``NOR2xp67``, 318 ``INVxp67`` and others), none of which the synthesized netlist has: the floorplan stage's setup repair resized 11,327 instances (``2_1_floorplan.log``).
 The stock floorplan script runs that repair (``unbuffer,sizeup,swap,vt_swap``) before any script of the flow has applied ``set_dont_use``, which the placement, clock tree, resize and global route scripts do, so the platform's list, which excludes every ``xp`` size, does not hold there.
 The slice's floorplan repair found nothing to repair and resized no cell, so the slice holds none.
-A fix is a ``set_dont_use`` of the list ahead of the floorplan's repair in the top's flow, which changes the base top and so both revisions of it; it was not made in this closure.
+A fix is a ``set_dont_use`` of the list ahead of the floorplan's repair in the top's flow, which changes the base top and so both revisions of it; it was not made in this closure, and release 1.1 made it (``runs/hold_buffers.rst``).
 The slice holds none.
 The base top is signed off with them, since sign-off holds no cell list, and rebuilding it with the list would change both revisions of the top; it stays open in the README.
 The top holds no slice's cells, and the limit of 200 added or moved cells applies to each slice, so the top's count stands on its own with no limit of its own.

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``3a8245a``, tagged ``v1.0``.
+Release 1.0 is commit ``3a8245a``.
 It was built and signed off by one command in a fresh clone of that commit, with ``build/`` a link to an empty folder::
 
     make signoff THREADS=4 SIGNOFF_JOBS=5 SIGNOFF_FLAGS=--release
@@ -94,7 +94,8 @@ CI
 Hand-off views
 --------------
 
-``build/handoff/base`` and ``build/handoff/eco`` hold the views; their SHA-256 sums, as ``make handoff`` wrote them:
+``build/handoff/base`` and ``build/handoff/eco`` hold the views; their SHA-256 sums, as ``make handoff`` wrote them.
+A later rebuild from a fresh clone of ``3a8245a`` gave the same sums for every view but the four GDS files, whose library and structure records carry the time of writing; from release 1.1 on, the hand-off writes those dates as zero.
 
 .. code-block:: text
 
