@@ -27,3 +27,14 @@ release_1_0_slice,flc_slice,final,77.0,0.0,12.2,,0,3066.3,,release 1.0 at 3a8245
 release_1_0_slice_eco,flc_slice,final,75.9,0.0,10.2,,0,3073.7,,release 1.0 at 3a8245a; ECO slice with the flow's cell list (61 added); SIGNOFF PASS with the release bars; 29 checks
 release_1_0_top,flc_top,final,48.4,0.0,17.2,,0,8409.7,,release 1.0 at 3a8245a; SIGNOFF PASS with the release bars; 29 checks; IR 1.79%
 release_1_0_top_eco,flc_top,final,46.6,0.0,17.2,,0,8437.6,,release 1.0 at 3a8245a; ECO top with the epoch mirror (212 added); SIGNOFF PASS with the release bars; 30 checks
+hold_gate_chains,flc_slice,grt,58.2,0.0,9.0,1,,,,chains keep each clock gate's flops together; hold margin 5 ps; 1233 hold buffers at global route; 1 gcell edge into the pin-access reserve
+hold_sram_clock_stage,flc_slice,final,70.2,0.0,8.1,0,0,,,SRAMs clocked one tree stage earlier; 1055 hold buffers; no repair needed after routing
+hold_top_release_views,flc_top,grt,29.1,0.0,8.1,0,,,,top on release 1.0's slice views; 3744 hold buffers at global route
+hold_top_new_views,flc_top,final,21.2,0.0,8.9,0,0,,,top on the new slice views; 7365 hold buffers; the estimate timed the port registers behind the slices up to 42 ps short
+hold_no_grt_repair,flc_slice,final,74.2,0.0,9.7,0,0,,,no hold repair after global routing; repair on extraction added 255; 831 hold buffers
+hold_no_grt_repair,flc_top,final,28.1,0.0,8.4,0,0,,,no hold repair after global routing; repair on extraction added 1372 for 7 missed ends; 3433 hold buffers; the ECO top missed setup by 177 ps
+hold_rules_estimates,flc_slice,final,84.6,0.0,10.0,0,0,,,estimates from the extraction rules; 492 hold buffers
+hold_rules_estimates,flc_top,final,27.8,0.0,8.8,0,0,,,estimates from the extraction rules; 2159 hold buffers for 49 ends after global routing; 3200 in all
+hold_missed_only,flc_slice,final,86.3,0.0,5.8,0,0,,17480,hold repairs pad only the ends that miss; 394 hold buffers
+hold_missed_only,flc_top,final,63.5,0.0,4.1,0,0,,49407,hold repairs pad only the ends that miss; 501 hold buffers; 6 added on extraction
+hold_shift_scan_enable,flc_top,final,38.1,0.0,10.1,0,0,,,scan enable repaired in shift mode; a buffer behind every input; 10 ps of hold after routing (218 added); 1045 hold buffers
