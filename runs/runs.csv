@@ -38,3 +38,7 @@ hold_rules_estimates,flc_top,final,27.8,0.0,8.8,0,0,,,estimates from the extract
 hold_missed_only,flc_slice,final,86.3,0.0,5.8,0,0,,17480,hold repairs pad only the ends that miss; 394 hold buffers
 hold_missed_only,flc_top,final,63.5,0.0,4.1,0,0,,49407,hold repairs pad only the ends that miss; 501 hold buffers; 6 added on extraction
 hold_shift_scan_enable,flc_top,final,38.1,0.0,10.1,0,0,,,scan enable repaired in shift mode; a buffer behind every input; 10 ps of hold after routing (218 added); 1045 hold buffers
+release_1_1_slice,flc_slice,final,86.8,0.0,4.5,,0,2898.3,17480,release 1.1 at ef56e8a from a fresh clone; SIGNOFF PASS with the release bars; 28 checks; 394 hold buffers
+release_1_1_slice_eco,flc_slice,final,24.4,0.0,8.4,,0,2906.9,17554,release 1.1 at ef56e8a; ECO slice (78 added, 4 removed); SIGNOFF PASS with the release bars; 29 checks
+release_1_1_top,flc_top,final,32.2,0.0,4.3,,0,7484.0,50210,release 1.1 at ef56e8a; SIGNOFF PASS with the release bars; 29 checks; IR 1.77%; 1045 hold buffers
+release_1_1_top_eco,flc_top,final,32.0,0.0,4.1,,0,7510.8,50392,release 1.1 at ef56e8a; ECO top (198 added, 16 removed); SIGNOFF PASS with the release bars; 30 checks
