@@ -19,7 +19,8 @@ Block (top + 8 slices)      46.125          3.679
 
 The slices' gates close completely when no work is outstanding, so a slice idles at 0.2% of its load.
 What remains at the top is its clock tree down to the unit gates, the ring node and the always-clocked reset and port stages.
-The figures are those of the release run (``runs/release_1.0.rst``).
+The figures are those of the release 1.0 run (``runs/release_1.0.rst``).
+In release 1.1 the block's standard cells take 43.406 mW at full load and 3.466 mW idle (8.0%), and 43.500 and 3.490 mW in the ECO revision (``runs/release_1.1.rst``).
 The runs behind it: ``build/signoff/power/flc_slice.load``, ``flc_slice.idle``, ``flc_top.load`` and ``flc_top.idle`` (``make idle-power``).
 The check fails on ``tests/cases/idle_power_half``, a block at half its full load (``make idle-power-fault``).
 
