@@ -66,7 +66,7 @@ $(TOP_BUILD)/stamps/floorplan: top-inputs $(TOP_NETLIST)
 
 $(TOP_BUILD)/stamps/place: top-inputs $(TOP_BUILD)/stages/floorplan
 	$(call top_stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/port_buffers.tcl $(TOP_FLOW)/scan_enable.tcl \
-		$(TOP_FLOW)/report_place.tcl flow/common/scan_stitch.tcl,$(THREADS))
+		$(TOP_FLOW)/report_place.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl $(TOP_FLOW)/spares.tcl,$(THREADS))
 
 $(TOP_BUILD)/stamps/cts: top-inputs $(TOP_BUILD)/stages/place
 	$(call top_stamp,$(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/route.mk $(TOP_FLOW)/cts_repair.tcl \

@@ -44,6 +44,9 @@ export MAX_ROUTING_LAYER = M5
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLC_COMMON_FLOW)/scan_stitch.tcl
+# spare cells beside the sites of the spare plan, once the cells have their places
+export POST_GLOBAL_PLACE_TCL = $(FLC_COMMON_FLOW)/spares.tcl
+export SPARE_PLAN = $(FLC_SLICE_FLOW)/spares.tcl
 export SCAN_CHAIN_MAX = 600
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1

@@ -51,6 +51,9 @@ export MAX_ROUTING_LAYER = M7
 # the slices' chains 0 to 55 are wired through their scan pins already
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLC_ROOT)/flow/common/scan_stitch.tcl
 export SCAN_CHAINS = clk:56-69 ring_clk:70-71
+# spare cells beside the sites of the spare plan, once the cells have their places
+export POST_GLOBAL_PLACE_TCL = $(FLC_ROOT)/flow/common/spares.tcl
+export SPARE_PLAN = $(FLC_TOP_FLOW)/spares.tcl
 export SCAN_CHAIN_MAX = 640
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
