@@ -82,6 +82,44 @@ A chain runs up the west half of its strip and down the east half, so both ends 
 SDFH has only QN, so every chain inverts at each stage.
 The slice has no synchronizers, so no first stage needs to be kept out of a chain.
 
+Spare cells
+-----------
+
+The base layout keeps spare cells, so that a late change (the epoch change of the specification's Later change section, or one like it) costs metal and via masks only.
+A stage after global placement puts them beside the sites that the change reaches, tied and ready to be rewired.
+Each site holds about twice the cells that release 1.1's placed form of the epoch change took there, by kind, which leaves room for a second change of the same size.
+Where the metal-only change needs repeaters or strong drivers that the placed change got from its repairs, the site holds those too.
+
+=============  ===========================================  =====================================================  =====
+Site           Beside                                       Spare cells                                            Cells
+=============  ===========================================  =====================================================  =====
+compare 0..3   each way's hit register                      4 XOR2, 2 AND3, NAND2, NOR2, INV, 2 BUFx2              11 each
+insert 0..3    the valid bit of each captured word          4 XOR2, 2 OR3, NAND2, NOR2, INV, 2 BUFx2               11 each
+stash          the stash gate and the eight valid bits      18 OR2, 2 NAND2, 2 NOR2, 2 INV, 2 BUFx2                26
+write data     the sweep register that gates write data     4 AND2, 4 INV, NAND2, NOR2, 2 BUFx4, 2 BUFx2           14
+way select     the other-hit register                       4 NAND2, 4 NOR2, 4 INV, 3 AND2, 2 OR2, 2 AOI22,        39
+                                                            2 OAI22, 4 XOR2, 2 XNOR2, 4 BUFx2, 2 BUFx4,
+                                                            4 BUFx6f, 2 SDFH
+spine          halfway from the pins to the way select      2 BUFx6f, 2 BUFx4, 2 BUFx2, 2 INV                      8
+ports          the ``ctl_spare`` pins                       6 SDFH, 2 XOR2, AND2, 2 INV, NAND2, NOR2, 14 BUFx2,    33
+                                                            4 BUFx4, 2 BUFx6f
+=============  ===========================================  =====================================================  =====
+
+The epoch change took two XOR2 and an AND3 at each compare site, two XOR2 and an OR3 at each insert site, nine OR2 at the stash, two inverters and two AND2 on the write data, and three registers, two XOR2, an AND2 and the input buffers by the pins.
+Its repairs added four load buffers on the epoch nets and hold buffers at the registers.
+The flops sit at the way select and by the pins, because the epoch registers are port registers and must be clocked within the port-skew limit of the mean port-register arrival.
+The way select's two keep the stash's steady flag and epoch bit 0 beside the sites that read them; the ones by the pins serve a register whose reader is near the pins.
+
+Every input of a combinational spare is tied low through a tie cell of its site (at most eight inputs a tie cell), its output is left open, and it is kept from the repairs and the tree builder (dont_touch).
+Spare flops are SDFH scan flops with D tied low.
+They are left free, because the tree builder stops on a dont_touch sink, so the repairs may size them.
+Each is clocked from the free ``clk`` (no clock gate stands in front of it, because the epoch registers sample the pins every cycle) and joins the scan chain of the nearest ungated flop, just ahead of it, with that flop's scan enable.
+Scan and the four-state check therefore see them as ordinary chain stages, the structure check sees only open outputs, and the clock tree carries them like other sinks.
+
+At release 1.2 the slice holds 208 spare cells and 48 tie cells, 1.44% of its 17,824 cells, within the 2% allowed.
+They take 25.3 um2 of 2,939.4 um2 of cell area (0.86%) and 0.032 uW of 3.944 uW of cell leakage at TT (0.82%), and the placed utilization stays at 52%.
+``make spare-cost`` gives these figures from the routed netlist.
+
 Clock tree
 ----------
 

@@ -133,3 +133,14 @@ slice-check-fault: $(CHECK_FAULT_DEF)
 cells-check-fault: $(CHECK_FAULT_DEF)
 	$(call check_fault,$(MAKE) --no-print-directory cells-check CELLS_CHECK_DEFS=$(CHECK_FAULT_DEF),$(CHECK_FAULT)/cells-check.log)
 	@echo "the excluded-cell check fails on the faulty copy, as it must"
+
+# area and leakage of the spare cells against each level's standard cells, at the typical corner
+.PHONY: spare-cost
+
+spare-cost: $(SLICE_FINAL_DEF) $(TOP_FINAL_DEF)
+	@for level in flc_slice:$(SLICE_RESULTS)/6_final.v flc_top:$(TOP_RESULTS)/6_final.v; do \
+		top=$${level%%:*}; netlist=$${level#*:}; echo "$$top $$netlist"; \
+		COST_LIBS='$(SLICE_TYPICAL_LIBS) $(SLICE_VIEWS)/flc_slice_typical.lib' COST_NETLIST=$$netlist COST_TOP=$$top \
+			$(VIEWS_CHECK_TIMER) -no_splash -exit flow/common/spare_cost.tcl 2>&1 | grep '^cost' \
+			|| { echo "FAIL no spare cost for $$top"; exit 1; }; \
+	done

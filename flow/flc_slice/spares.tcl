@@ -26,11 +26,11 @@ set spare_sites_text {
         {AND2x2 4 INVx1 4 NAND2x1 1 NOR2x1 1 BUFx4 2 BUFx2 2}
     way_select {u_lookup.read_other_hit$_DFF_P_}
         {NAND2x1 4 NOR2x1 4 INVx1 4 AND2x2 3 OR2x2 2 AOI22x1 2 OAI22x1 2 XOR2x1 4 XNOR2x1 2 BUFx2 4 BUFx4 2 BUFx6f 4
-         SDFHx1@clk 6}
+         SDFHx1@clk 2}
     spine {pin:ctl_spare[0] u_lookup.read_other_hit$_DFF_P_}
         {BUFx6f 2 BUFx4 2 BUFx2 2 INVx1 2}
     ports {pin:ctl_spare[0] pin:ctl_spare[1] pin:ctl_spare[2] pin:ctl_spare[3]}
-        {SDFHx1@clk 2 XOR2x1 2 AND2x2 1 INVx1 2 NAND2x1 1 NOR2x1 1 BUFx2 14 BUFx4 4 BUFx6f 2}
+        {SDFHx1@clk 6 XOR2x1 2 AND2x2 1 INVx1 2 NAND2x1 1 NOR2x1 1 BUFx2 14 BUFx4 4 BUFx6f 2}
 }
 set spare_sites {}
 foreach {name anchors kinds} $spare_sites_text {
