@@ -123,6 +123,40 @@ south    ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``         whol
 Pins are on M6 on the west and east edges and on M7 on the north and south edges.
 Wires between the north and south edges and the band cross the slices on M6 and M7, above the slices' own layers.
 
+Spare cells
+-----------
+
+The base layout keeps spare cells beside the logic that the epoch change reaches, so that the change costs metal and via masks only.
+They are placed by the same stage as the slice's, after global placement, with the same ties and the same treatment of spare flops (see the slice floorplan's Spare cells section).
+Each site holds about twice the cells of each kind that release 1.1's placed change took there.
+
+==============  ==============================================  ======================================================  =====
+Site            Beside                                          Spare cells                                             Cells
+==============  ==============================================  ======================================================  =====
+ring input      the ring node's input stage at the north edge   8 XNOR2, 8 AND4, 2 AND5, 6 INV, 2 NAND2, 2 NOR2,        34
+                                                                2 BUFx2, 2 BUFx5, 2 BUFx10
+ring node       the ring node's flush request register          18 INV, 6 NOR3, 2 AND3, 6 XNOR2, 2 OAI21, 4 XOR2,       118
+                                                                2 NAND3, 6 AOI22, 4 NAND2, 6 AO21, 8 AND2, 8 NOR2,
+                                                                4 AO22, 4 BUFx2, 4 BUFx3, 26 SDFH and 8 DFFHQN on
+                                                                ``ring_clk``
+flush           the flush controller's acknowledge register     34 INV, 4 INVx2, 10 AND3, 10 NOR2, 10 AO22, 16 AND2,    176
+                                                                14 NAND2, 2 NAND3, 4 AOI22, 4 AOI21, 2 AND4, 8 OAI21,
+                                                                2 OA21, 2 AOI211, 2 AO211, 2 AO21, 2 NOR3, 4 OR2,
+                                                                2 OR3, 4 BUFx2, 6 BUFx3, 2 BUFx5, 2 BUFx10, 26 SDFH
+                                                                and 2 DFFHQN on ``clk``
+slice 0..7      each slice port's flush request register        2 AND2, 2 INVx2, NAND2, NOR2, 2 BUFx3, 2 BUFx5          10 each
+==============  ==============================================  ======================================================  =====
+
+The DFFHQN spares stay out of the chains, for first synchronizer stages.
+The sites by the slice ports carry the epoch and the flush gating to each slice across the band.
+
+At release 1.2 the top holds 408 spare cells and 96 tie cells, 0.97% of its 51,944 cells, within the 2% allowed.
+They take 58.9 um2 of 7,642.2 um2 of cell area (0.77%) and 0.060 uW of 43.8 uW of cell leakage at TT (0.14%), and the band's cells stay at about 36% of its rows.
+
+The change extends the next state of the flush controller's state registers, its flush acknowledge and the eight slice flush requests by a gate.
+The layout flow therefore repairs those twelve ends to 160 ps inside the clock period (``CHANGE_MARGIN``), a margin of the flow alone; sign-off reads the project's constraints.
+Without it the base left about 25 ps there, and no gate of the change fitted.
+
 Clock tree
 ----------
 

@@ -69,7 +69,7 @@ $(TOP_BUILD)/stamps/place: top-inputs $(TOP_BUILD)/stages/floorplan
 		$(TOP_FLOW)/report_place.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl $(TOP_FLOW)/spares.tcl,$(THREADS))
 
 $(TOP_BUILD)/stamps/cts: top-inputs $(TOP_BUILD)/stages/place
-	$(call top_stamp,$(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/route.mk $(TOP_FLOW)/cts_repair.tcl \
+	$(call top_stamp,$(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/route.mk $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/change_margin.tcl \
 		tools/top_layout.mk,$(THREADS))
 
 $(TOP_BUILD)/stamps/grt: top-inputs $(TOP_BUILD)/stages/cts

@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 read_sdc $::env(FLC_TOP_SDC)
 set_propagated_clock [all_clocks]
+source $::env(FLC_TOP_FLOW)/change_margin.tcl
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
@@ -31,6 +32,7 @@ repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 set_mode func
 read_sdc $::env(FLC_TOP_SDC)
 set_propagated_clock [all_clocks]
+source $::env(FLC_TOP_FLOW)/change_margin.tcl
 read_sdc -mode shift $::env(FLC_TOP_SHIFT_SDC)
 define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)

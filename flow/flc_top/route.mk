@@ -9,6 +9,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # global route 43 ps short on the scan inputs of the slices, so setup keeps 20 ps.
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 5
+export CHANGE_MARGIN = 160
 
 # routing, signals and clock on M2 to M7 below the grid
 export MIN_CLK_ROUTING_LAYER = M4
