@@ -38,7 +38,7 @@ eco-slice-synth: $(ECO_SLICE_NETLIST)
 $(ECO_SLICE_NETLIST): $(ECO_SRC)/applied $(SLICE_SDC) tools/synth.tcl
 	$(call synthesize,flc_slice,$(ECO_SRC)/rtl/flc_slice.sv,$(SLICE_SDC),$(ECO_SLICE_SYNTH),$(SLICE_MACRO_LIB),,$(ECO_SRC)/rtl)
 
-# the scripted change on the routed slice, in a flow variant of its own
+# the metal-only change on the routed slice's spare cells, in a flow variant of its own
 ECO_SLICE_WORK = $(abspath $(ECO_SLICE))/orfs
 ECO_SLICE_RESULTS = $(ECO_SLICE_WORK)/results/asap7/flc_slice/eco
 ECO_SLICE_ORFS = $(SLICE_ORFS) WORK_HOME=$(ECO_SLICE_WORK) FLOW_VARIANT=eco
@@ -47,10 +47,11 @@ ECO_SLICE_ORFS = $(SLICE_ORFS) WORK_HOME=$(ECO_SLICE_WORK) FLOW_VARIANT=eco
 
 eco-slice-edit: $(ECO_SLICE_RESULTS)/6_1_fill.odb
 
-$(ECO_SLICE_RESULTS)/6_1_fill.odb: $(SLICE_RESULTS)/6_final.odb $(SLICE_FLOW)/eco.tcl $(SLICE_SDC) $(LAYER_RC)
+$(ECO_SLICE_RESULTS)/6_1_fill.odb: $(SLICE_RESULTS)/6_final.odb $(SLICE_FLOW)/eco.tcl flow/common/spare_eco.tcl $(SLICE_SDC) $(LAYER_RC)
 	@mkdir -p $(@D)
 	$(ECO_SLICE_ORFS) run RUN_SCRIPT=$(abspath $(SLICE_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=eco_edit \
 		ECO_BASE_ODB=$(SLICE_RESULTS)/6_final.odb ECO_ODB=$@.new ECO_SDC=$(abspath $(SLICE_SDC)) \
+		ECO_SPARE_LIB=$(abspath flow/common/spare_eco.tcl) ECO_BASE_SPEF=$(SLICE_RESULTS)/6_final.spef \
 		ECO_DRC_REPORT=$(abspath $(ECO_SLICE))/route_drc.rpt \
 		ECO_SLOW_LIBS='$(SLICE_SLOW_LIBS)' ECO_FAST_LIBS='$(SLICE_FAST_LIBS)' > $(ECO_SLICE)/edit.log 2>&1 \
 		|| { grep -E 'Error|ERROR' $(ECO_SLICE)/edit.log | head; tail -5 $(ECO_SLICE)/edit.log; exit 1; }
@@ -147,3 +148,17 @@ eco-scan-top: eco-top-layout eco-slice-final
 eco-flat-timing:
 	$(MAKE) --no-print-directory flat-timing FLAT_SLICE_RUN=$(BUILD)/signoff/flc_slice_eco \
 		FLAT_TOP_RUN=$(BUILD)/signoff/flc_top_eco FLAT_OUT=$(ECO_BUILD)/flat_timing FLAT_SDC_DIR=$(HANDOFF)/eco
+
+# the record of the metal-only change at both levels: spares used, nets rerouted and masks touched
+# It reads the final DEFs as they stand and builds none of them.
+ECO_CHANGES ?= $(ECO_BUILD)/changes
+
+.PHONY: eco-changes
+
+eco-changes:
+	@mkdir -p $(ECO_CHANGES)
+	python3 scripts/eco_changes.py $(SLICE_FINAL_DEF) $(ECO_SLICE_FINAL_DEF) --rst $(ECO_CHANGES)/flc_slice.rst \
+		> $(ECO_CHANGES)/flc_slice.txt
+	python3 scripts/eco_changes.py $(TOP_FINAL_DEF) $(ECO_TOP_FINAL)/flc_top.def --rst $(ECO_CHANGES)/flc_top.rst \
+		> $(ECO_CHANGES)/flc_top.txt
+	cat $(ECO_CHANGES)/flc_slice.txt $(ECO_CHANGES)/flc_top.txt

@@ -39,12 +39,15 @@ ECO_TOP_ORFS = cd $(ECO_TOP_BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOM
 
 eco-top-layout: $(ECO_TOP_FINAL)/flc_top.def $(ECO_TOP_BUILD)/reports/final_timing.txt
 
-$(ECO_TOP_RESULTS)/5_route.odb: $(ECO_TOP_BASE) $(ECO_TOP_FLOW)/eco.tcl $(ECO_TOP_FLOW)/global_route.tcl $(ECO_TOP_SLICE_LIB) $(LAYER_RC)
+$(ECO_TOP_RESULTS)/5_route.odb: $(ECO_TOP_BASE) $(ECO_TOP_FLOW)/eco.tcl flow/common/spare_eco.tcl $(ECO_TOP_FLOW)/global_route.tcl \
+		$(ECO_TOP_SLICE_LIB) $(TOP_SDC_FUNC) $(LAYER_RC)
 	rm -rf $(ECO_TOP_BUILD)/orfs && mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_BUILD)/reports
 	cp $(ECO_TOP_BASE) $(ECO_TOP_RESULTS)/base.odb
-	cp $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/base.sdc
+# the flow's own SDC holds the base's change margin, which the change itself does not keep
+	cp $(TOP_SDC_FUNC) $(ECO_TOP_RESULTS)/base.sdc
 	$(ECO_TOP_ORFS) run RUN_SCRIPT=$(abspath $(ECO_TOP_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=eco \
-		FLC_ECO_ODB=base.odb FLC_ECO_SDC=base.sdc FLC_ECO_RESULT=5_route.odb > $(abspath $(ECO_TOP_BUILD))/eco.log 2>&1 \
+		FLC_ECO_ODB=base.odb FLC_ECO_SDC=base.sdc FLC_ECO_RESULT=5_route.odb \
+		ECO_SPARE_LIB=$(abspath flow/common/spare_eco.tcl) > $(abspath $(ECO_TOP_BUILD))/eco.log 2>&1 \
 		|| { tail -30 $(ECO_TOP_BUILD)/eco.log; exit 1; }
 	@test -f $@ || { tail -30 $(ECO_TOP_BUILD)/eco.log; exit 1; }
 	cp $(ECO_TOP_RESULTS)/base.sdc $(ECO_TOP_RESULTS)/5_route.sdc

@@ -62,13 +62,11 @@ workload = "test=workload,seed=1"
 from_ns = "$power_from"
 to_ns = "$power_to"
 
-# the change is a script on the routed base, which keeps its macros, pins, outline, grid and clock tree
+# the change rewires spare cells of the routed base and reroutes, so it shares every base layer with the base
 [frozen]
 start = "build/flc_slice/final/flc_slice.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# the write-data drivers of bits 125:124 lose their sinks and are removed, and the epoch registers join a clock leaf
-except = ["_16199_", "_16200_", "rebuffer1317", "rebuffer1318", "epoch_0$_DFF_P_", "epoch_1$_DFF_P_", "epoch_steady$_DFF_P_"]
-reason = "the epoch change is a scripted change of the routed slice, within 200 added or moved cells"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the epoch change is a metal-only change on the slice's spare cells"
 
 [[goal]]
 figure = "eco_cells"

@@ -107,29 +107,11 @@ to_ns = "$power_to"
 registers = ["u_rob.*", "u_ingress.*", "u_counters.*"]
 reason = "registers of multi-dimensional arrays that the rtl check cannot pair by name; the top's synthesized netlist is proved equal to the RTL by the equivalence checker"
 
-# the change is a script on the routed base top, which keeps its slices, pins, outline, grid and clock tree
+# the change rewires spare cells of the routed base top and reroutes, so it shares every base layer with the base
 [frozen]
 start = "build/flc_top/final/flc_top.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# the tie cells on ctl_spare[1:0] of every slice give way to the epoch, and the new registers join clock leaves
-# the ring reset's buffers in front of the core's synchronizers keep other loads in this layout, so none goes
-except = [
-    "u_slice_0_33", "u_slice_0_34", "u_slice_1_37", "u_slice_1_38", "u_slice_2_41", "u_slice_2_42", "u_slice_3_45", "u_slice_3_46",
-    "u_slice_4_49", "u_slice_4_50", "u_slice_5_53", "u_slice_5_54", "u_slice_6_57", "u_slice_6_58", "u_slice_7_61", "u_slice_7_62",
-    "u_flush_control.epoch[0]$_DFFE_PP_", "u_flush_control.epoch[1]$_DFFE_PP_", "u_flush_control.epoch_ack$_DFFE_PP_",
-    "u_flush_control.epoch_changing$_DFFE_PP_", "u_flush_control.epoch_run$_DFFE_PP_", "u_flush_control.intake_stopped$_DFF_P_",
-    "u_flush_control.requested_epoch[0]$_DFFE_PP_", "u_flush_control.requested_epoch[1]$_DFFE_PP_",
-    "u_flush_control.u_epoch_sync.stage1$_DFF_P_", "u_flush_control.u_epoch_sync.stage2$_DFF_P_",
-    "u_flush_control.used[0]$_DFFE_PP_", "u_flush_control.used[1]$_DFFE_PP_", "u_flush_control.used[2]$_DFFE_PP_",
-    "u_flush_control.used[3]$_DFFE_PP_", "u_ring_node.epoch_request$_DFFE_PP_", "u_ring_node.epoch_value[0]$_DFFE_PP_",
-    "u_ring_node.epoch_value[1]$_DFFE_PP_", "u_ring_node.u_epoch_sync.stage1$_DFF_P_", "u_ring_node.u_epoch_sync.stage2$_DFF_P_",
-    "u_ring_node.u_core_epoch_sync.stage1_0$_DFF_P_", "u_ring_node.u_core_epoch_sync.stage1_1$_DFF_P_",
-    "u_ring_node.u_core_epoch_sync.stage2_0$_DFF_P_", "u_ring_node.u_core_epoch_sync.stage2_1$_DFF_P_",
-    "u_ring_node.u_changing_sync.stage1$_DFF_P_", "u_ring_node.u_changing_sync.stage2$_DFF_P_",
-    "u_ring_node.epoch_sample_0$_DFF_P_", "u_ring_node.epoch_sample_1$_DFF_P_", "u_ring_node.changing_sample$_DFF_P_",
-    "u_ring_node.epoch_mirror_0$_DFFE_PP_", "u_ring_node.epoch_mirror_1$_DFFE_PP_", "u_ring_node.changing_mirror$_DFFE_PP_",
-]
-reason = "the epoch change is a scripted change of the routed top, which adds registers on existing clock leaves and removes the cells that it replaces"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the epoch change is a metal-only change on the top's spare cells"
 
 [[goal]]
 figure = "eco_cells"

@@ -1,18 +1,16 @@
+# the epoch change as a metal-only change of the routed top: every gate and register of the change is a spare
+# cell of the base, rewired; no cell is added, removed, moved or resized, fill and taps included
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(FLC_ECO_ODB) $::env(FLC_ECO_SDC)
 set ::clock_tree_built 1
 read_sdc $::env(FLC_TOP_SDC)
 set_propagated_clock [all_clocks]
-
-# the flow's stages apply its list of excluded cells themselves, so a script run beside them must do so too
-set_dont_use $::env(DONT_USE_CELLS)
+source $::env(ECO_SPARE_LIB)
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set touched {}
 set loaded {}
-set added {}
-set removed {}
+set registers {}
 
 proc instance {name} {
     set inst [$::block findInst $name]
@@ -27,26 +25,18 @@ proc pin_net {name pin} {
 }
 
 proc touch {net} {
-    lappend ::touched [$net getName]
+    spare_touch $net
 }
 
-proc place_beside {inst anchor} {
-    lassign [[instance $anchor] getLocation] x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    lappend ::added $inst
-}
-
-# new gate beside an existing cell, driving a given net or a new one of its own name
+# a gate of the change: the nearest free spare of its kind to an existing cell, driving a given net or a new one
+# of its own name
 proc drive {net name master anchor args} {
-    set inst [odb::dbInst_create $::block [$::db findMaster ${master}_ASAP7_75t_R] $name]
-    place_beside $inst $anchor
+    set inst [spare_take_near $master [instance $anchor] $name]
     foreach {pin input} $args {
-        [$inst findITerm $pin] connect $input
-        touch $input
+        spare_connect $inst $pin $input
         lappend ::loaded [$input getName]
     }
-    [$inst findITerm Y] connect $net
+    spare_connect $inst Y $net
     return $net
 }
 
@@ -55,37 +45,26 @@ proc gate {name master anchor args} {
     return [drive [odb::dbNet_create $::block ${name}_net] $name $master $anchor {*}$args]
 }
 
-# new register beside one of its own domain, on that register's clock leaf
-# a scan register also takes that register's scan enable and goes into its chain just ahead of it
+# a register of the change: the nearest free spare register of the anchor's clock, already on a clock leaf of
+# that clock; a scan spare is in a chain already, and the others stay out of the chains
+# The register keeps its spare's name, and its output is the spare's output net.
 proc register {name output master anchor data} {
     set near [instance $anchor]
-    set inst [odb::dbInst_create $::block [$::db findMaster ${master}_ASAP7_75t_R] $name]
-    place_beside $inst $anchor
-    set clock [[$near findITerm CLK] getNet]
-    [$inst findITerm CLK] connect $clock
-    touch $clock
-    [$inst findITerm D] connect $data
-    set net [odb::dbNet_create $::block $output]
-    [$inst findITerm QN] connect $net
-    if {[string match SDFH* $master]} {
-        set enable [[$near findITerm SE] getNet]
-        [$inst findITerm SE] connect $enable
-        touch $enable
-        set link [$near findITerm SI]
-        set chain [$link getNet]
-        touch $chain
-        $link disconnect
-        [$inst findITerm SI] connect $chain
-        $link connect $net
+    set kind [expr {[string match SDFH* $master] ? "SDFHx*" : "DFFHQNx*"}]
+    set inst [spare_take_near $kind $near $name [spare_clock_port $near]]
+    spare_connect $inst D $data
+    lappend ::registers [$inst findITerm D]
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $output]
+        [$inst findITerm QN] connect $net
     }
     return $net
 }
 
 proc set_next_state {name net} {
-    set pin [[instance $name] findITerm D]
-    touch [$pin getNet]
-    $pin disconnect
-    $pin connect $net
+    spare_connect [instance $name] D $net
+    lappend ::registers [[instance $name] findITerm D]
 }
 
 # the copy of a buffered net whose driver stands nearest to an instance
@@ -113,17 +92,6 @@ proc nearest_copy {net anchor} {
     return $best
 }
 
-remove_fillers
-set base_cells {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        dict set base_cells [$inst getName] [[$inst getMaster] getName]
-    }
-}
-set base_nets {}
-foreach net [$block getNets] {
-    dict set base_nets [$net getName] 1
-}
 source $::env(FLC_TOP_FLOW)/global_route.tcl
 global_route -start_incremental
 
@@ -158,7 +126,8 @@ set at_status [gate eco_ring_at_status AND4x1 "$ring.in_addr\\\[0\\\]\$_DFF_P_" 
 
 # the synchronizers from the core leave the ring reset
 # each two-input reset gate in front of u_core_sync gets its data net on both inputs, which keeps its function with
-# the reset released and adds no cell; buffers and inverters of the reset that are left without loads go
+# the reset released and adds no cell; buffers and inverters of the reset that are left without loads keep their
+# places with their outputs open
 set reset_nets {}
 set pending [list [pin_net u_ring_reset_sync.stage2\$_DFF_PN0_ QN]]
 while {[llength $pending]} {
@@ -200,27 +169,21 @@ foreach stage {stage1 stage2} {
         $reset_pin connect [$data_pin getNet]
     }
 }
-while {[llength $released]} {
-    set net [$block findNet [lindex $released 0]]
-    set released [lrange $released 1 end]
-    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+set opened {}
+foreach name [lsort -unique $released] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
     set driver NULL
-    set sinks 0
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} {
             set driver [$term getInst]
-        } else {
-            incr sinks
         }
     }
-    if {$sinks || $driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} continue
-    set input [[$driver findITerm A] getNet]
-    touch $input
-    lappend released [$input getName]
-    lappend removed [$driver getName]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
+    if {$driver ne "NULL" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]] && [spare_open_if_unloaded $net]} {
+        lappend opened [$driver getName]
+    }
 }
+puts "eco: [llength $opened] reset buffers left with open outputs: $opened"
 
 # the acknowledge from the core comes back through two stages, which the ring reset leaves running
 # the first stage stays out of the chains
@@ -376,10 +339,11 @@ set free_high [gate eco_core_free_high AO22x1 $anchor A1 $requested_high(0) A2 $
 set free [gate eco_core_free AO22x1 $anchor A1 $requested_high(1) A2 $free_high B1 $requested(1) B2 $free_low]
 set running [gate eco_core_running INVx1 $anchor A $run]
 set pass [gate eco_core_pass AND2x2 $anchor A $running B $free]
-set no_pass [gate eco_core_no_pass NAND2x2 $anchor A $running B $free]
+set no_pass [gate eco_core_no_pass NAND2x1 $anchor A $running B $free]
 set release_pass [gate eco_core_release_pass AND2x2 $anchor A $is_release B $pass]
-set_next_state "$core.state\\\[1\\\]\$_DFFE_PP_" [gate eco_core_state_next_1 AO211x2 "$core.state\\\[1\\\]\$_DFFE_PP_" \
-    A1 $release_pass A2 $reset_n B $state_next(1) C $wait]
+set state_1_set [gate eco_core_state_1_set AO21x1 $anchor A1 $release_pass A2 $reset_n B $wait]
+set_next_state "$core.state\\\[1\\\]\$_DFFE_PP_" [gate eco_core_state_next_1 OR2x2 "$core.state\\\[1\\\]\$_DFFE_PP_" \
+    A $state_1_set B $state_next(1)]
 
 # epoch_run, cleared when a flush starts and set when an epoch change starts
 set flush_start [gate eco_core_flush_start AND2x2 $anchor A $is_run B $state_next(0)]
@@ -388,10 +352,17 @@ drive $run_d eco_core_run_next NOR2x1 "$core.state\\\[1\\\]\$_DFFE_PP_" A $flush
 
 # epoch_changing, set when an epoch change starts and cleared when the core runs again, from SWEEP or RELEASE
 set changing_high [gate eco_core_changing_high INVx1 $core.core_ready\$_DFFE_PP_ A $changing]
-set changing_start [gate eco_core_changing_start NOR3x1 $anchor A $no_start B $core_reset C $flush_start]
-set changing_off [gate eco_core_changing_off AOI21x1 $anchor A1 $changing_high A2 $reset_n B $changing_start]
-drive $changing_d eco_core_changing_next AOI211x1 $core.core_ready\$_DFFE_PP_ \
-    A1 $is_sweep A2 $state_next(1) B $changing_off C $release_pass
+# the late next states of state[0] and state[1] enter one gate from the register: with the change's early terms
+# kept = !release_pass & (changing & !reset | start & !run) and started = !release_pass & start & run,
+# the next value is !(sweep & next_1) & (kept | started & !next_0)
+set changing_kept [gate eco_core_changing_kept AND2x2 $anchor A $changing_high B $reset_n]
+set no_release_pass [gate eco_core_no_release_pass NAND2x1 $anchor A $is_release B $pass]
+set kept_or_idle [gate eco_core_kept_or_idle AO21x1 $anchor A1 $start_live A2 $not_run B $changing_kept]
+set no_kept [gate eco_core_no_kept NAND2x1 $anchor A $no_release_pass B $kept_or_idle]
+set no_started [gate eco_core_no_started NAND3x1 $anchor A $no_release_pass B $start_live C $is_run]
+set changing_off [gate eco_core_changing_off OA21x2 $anchor A1 $no_started A2 $state_next(0) B $no_kept]
+drive $changing_d eco_core_changing_next AOI21x1 $core.core_ready\$_DFFE_PP_ \
+    A1 $is_sweep A2 $state_next(1) B $changing_off
 
 # the core's epoch, taken at the release
 set release_run [gate eco_core_release_run AND2x2 $anchor A $is_release B $running]
@@ -411,7 +382,10 @@ set live [gate eco_core_live AND2x2 $anchor A $reset_n B $request_sync]
 set acknowledged [gate eco_core_acknowledged INVx1 $anchor A $ack]
 set ack_hold [gate eco_core_ack_hold OA21x2 $anchor A1 $acknowledged A2 $release_pass B $live]
 set sweep_end [gate eco_core_sweep_end AND4x1 $anchor A $running B $is_sweep C $core_ready D $live]
-drive $ack_d eco_core_ack_next AO21x1 $anchor A1 $sweep_end A2 $state_next(1) B $ack_hold
+# the late next state of state[1] enters a NAND pair, whose two stages are faster than an AO21
+set no_ack_hold [gate eco_core_no_ack_hold INVx1 $anchor A $ack_hold]
+set ack_ended [gate eco_core_ack_ended NAND2x1 $anchor A $sweep_end B $state_next(1)]
+drive $ack_d eco_core_ack_next NAND2x1 $anchor A $ack_ended B $no_ack_hold
 
 # the ring's acknowledge synchronizer takes its first stage from the core's register
 drive $ring_ack_1_d eco_ring_ack_1_next INVx1 "$ring.u_core_sync.stage1\\\[0\\\]\$_DFF_P_" A $ack
@@ -426,22 +400,107 @@ for {set slice 0} {$slice < 8} {incr slice} {
     set_next_state $flop [gate eco_slice_flush_$slice AND2x2 $flop A [pin_net $flop D] B $no_pass]
 }
 
-# the epoch to every slice, in place of the tie cells on ctl_spare[1:0]
+# a net from the band's east end to every slice port: the sinks by each slice take a spare buffer of that slice's
+# site, fed from the driver or from the buffer of the nearest site that is nearer to the driver
+proc band_tree {net kind purpose} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            lassign [[$term getInst] getLocation] dx dy
+        }
+    }
+    set groups {}
+    set points {}
+    for {set slice 0} {$slice < 8} {incr slice} {
+        dict set points $slice [spare_site_point slice_$slice]
+    }
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal] || [$term getInst] eq "NULL"} continue
+        lassign [[$term getInst] getLocation] x y
+        set nearest 0
+        set best inf
+        dict for {slice point} $points {
+            lassign $point sx sy
+            set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+            if {$distance < $best} {
+                set nearest $slice
+                set best $distance
+            }
+        }
+        dict lappend groups $nearest $term
+    }
+    set order {}
+    dict for {slice terms} $groups {
+        lassign [dict get $points $slice] x y
+        lappend order [list $slice $x $y [expr {abs($x - $dx) + abs($y - $dy)}]]
+    }
+    set sources [list [list $net $dx $dy]]
+    foreach site [lsort -integer -index 3 $order] {
+        lassign $site slice x y
+        set feed [lindex [lsort -integer -index 1 [lmap entry $sources {
+            lassign $entry source_net sx sy
+            list $source_net [expr {abs($sx - $x) + abs($sy - $y)}]
+        }]] 0 0]
+        set buffer [spare_take $kind $x $y "$purpose to slice $slice"]
+        set out [odb::dbNet_create $::block "eco_[$buffer getName]_y"]
+        spare_connect $buffer A $feed
+        spare_connect $buffer Y $out
+        foreach term [dict get $groups $slice] {
+            spare_connect [$term getInst] [[$term getMTerm] getName] $out
+        }
+        lappend sources [list $out $x $y]
+    }
+}
+
+# the gate of the no-pass term drives one strong buffer, which drives the tree
+foreach term [$no_pass getITerms] {
+    if {[$term isOutputSignal]} {
+        lassign [[$term getInst] getLocation] nx ny
+    }
+}
+set no_pass_root [spare_take BUFx5 $nx $ny "no sweep pulse root"]
+set no_pass_tree [odb::dbNet_create $block eco_no_pass_tree]
+foreach term [$no_pass getITerms] {
+    if {![$term isOutputSignal]} {
+        spare_connect [$term getInst] [[$term getMTerm] getName] $no_pass_tree
+    }
+}
+spare_connect $no_pass_root A $no_pass
+spare_connect $no_pass_root Y $no_pass_tree
+band_tree $no_pass_tree BUFx3 "no sweep pulse"
+
+# the epoch to every slice, in place of the tie cells on ctl_spare[1:0], which keep their places with their
+# outputs open
+# a trunk buffer by the register feeds an inverter at each slice's site, which drives the slice's pin
 foreach bit {0 1} {
     set spare($bit) [gate eco_core_spare_$bit INVx2 $core.[dict get $anchors epoch,$bit] A $epoch($bit)]
-}
-for {set slice 0} {$slice < 8} {incr slice} {
-    set inst [instance u_slice_$slice]
-    foreach bit {0 1} {
-        set pin [$inst findITerm "ctl_spare\[$bit\]"]
-        set tie_net [$pin getNet]
-        $pin disconnect
-        foreach term [$tie_net getITerms] {
-            lappend removed [[$term getInst] getName]
-            odb::dbInst_destroy [$term getInst]
+    foreach term [$epoch($bit) getITerms] {
+        if {[$term isOutputSignal]} {
+            lassign [[$term getInst] getLocation] dx dy
         }
-        odb::dbNet_destroy $tie_net
-        $pin connect $spare($bit)
+    }
+    set trunk_buffer [spare_take BUFx10 $dx $dy "epoch $bit trunk"]
+    set trunk [odb::dbNet_create $block eco_epoch_trunk_$bit]
+    spare_connect $trunk_buffer A $epoch($bit)
+    spare_connect $trunk_buffer Y $trunk
+    # the two westmost slices take a repeater at slice 1's site
+    lassign [spare_site_point slice_1] rx ry
+    set repeater [spare_take BUFx5 $rx $ry "epoch $bit west repeater"]
+    set west [odb::dbNet_create $block eco_epoch_west_$bit]
+    spare_connect $repeater A $trunk
+    spare_connect $repeater Y $west
+    for {set slice 0} {$slice < 8} {incr slice} {
+        lassign [spare_site_point slice_$slice] x y
+        set inverter [spare_take INVx2 $x $y "epoch $bit to slice $slice"]
+        set out [odb::dbNet_create $block eco_epoch_${bit}_slice_$slice]
+        spare_connect $inverter A [expr {$slice in {0 4} ? $west : $trunk}]
+        spare_connect $inverter Y $out
+        set pin [[instance u_slice_$slice] findITerm "ctl_spare\[$bit\]"]
+        set tie_net [$pin getNet]
+        touch $tie_net
+        $pin disconnect
+        spare_open_if_unloaded $tie_net
+        $pin connect $out
+        lappend registers $pin
     }
 }
 
@@ -475,139 +534,27 @@ foreach bit {0 1 2} {
         A1 $agree A2 $stage2($bit) B1 $disagree B2 $mirror($bit)
 }
 
-# every cell of the base is locked and kept from the repairs, which then buffer and size only the new logic and
-# the nets that it loads
-proc freeze {} {
-    set ::frozen {}
-    set ::kept_cells {}
-    set ::kept_nets {}
-    set free_nets {}
-    foreach name $::loaded {
-        if {[[$::block findNet $name] getSigType] eq "SIGNAL"} {
-            dict set free_nets $name 1
-        }
-    }
-    foreach inst [$::block getInsts] {
-        if {![dict exists $::base_cells [$inst getName]]} continue
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend ::frozen $inst
-        }
-        if {![$inst isDoNotTouch]} {
-            $inst setDoNotTouch 1
-            lappend ::kept_cells $inst
-        }
-    }
-    foreach net [$::block getNets] {
-        if {![dict exists $::base_nets [$net getName]] || [dict exists $free_nets [$net getName]]} continue
-        if {![$net isDoNotTouch]} {
-            $net setDoNotTouch 1
-            lappend ::kept_nets $net
-        }
-    }
-}
-
-proc thaw {} {
-    foreach inst $::frozen {
-        $inst setPlacementStatus PLACED
-    }
-    foreach inst $::kept_cells {
-        $inst setDoNotTouch 0
-    }
-    foreach net $::kept_nets {
-        $net setDoNotTouch 0
-    }
-}
-
-# routes of every net whose pins changed, the repairs' nets included
-proc release_wires {} {
-    foreach inst [$::block getInsts] {
-        if {[dict exists $::base_cells [$inst getName]] || [[$inst getMaster] isBlock]} continue
-        foreach term [$inst getITerms] {
-            if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] in {SIGNAL CLOCK}} {
-                touch [$term getNet]
-            }
-        }
-    }
-    set rerouted 0
-    set names [lsort -unique $::touched]
-    foreach name $names {
-        set net [$::block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
-        }
-    }
-    puts "eco: [llength $names] nets touched, $rerouted routed nets rerouted"
-}
-
-# legalize and repair the new logic on placement estimates
-freeze
-puts "eco: [llength $added] cells added, [llength $frozen] cells locked"
-detailed_placement
-estimate_parasitics -placement
-repair_design
-detailed_placement
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves
-detailed_placement
-thaw
-release_wires
+# route the changed nets on the global grid, then mend hold on the change's register inputs with spare buffers
+spare_close_ties
+spare_release_wires
 global_route -end_incremental
+spare_hold_rounds $registers $::env(HOLD_SLACK_MARGIN) BUFx2 6
 
-# repair once more on the global routes
+# detailed routing of the changed nets; fill and supplies stay as they are
 estimate_parasitics -global_routing
-global_route -start_incremental
-freeze
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_cell_moves
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves
-detailed_placement
-check_placement
-thaw
-release_wires
-global_route -end_incremental
-
-# fill, routing and supplies
-filler_placement $::env(FILL_CELLS)
-check_placement
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
     -verbose 1 -drc_report_iter_step 5
-global_connect
 check_antennas
+spare_report
 
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -through [get_pins -of_objects [get_cells [dict keys $::spare_used]]] \
+        -format end -group_path_count 12
+    report_checks -corner $corner -path_delay min -through [get_pins -of_objects [get_cells [dict keys $::spare_used]]] \
+        -format end -group_path_count 12
     puts "eco wns $corner [format %.1f [worst_slack -corner $corner -max]] ps"
     puts "eco hold $corner [format %.1f [worst_slack -corner $corner -min]] ps"
 }
-
-# no added or resized cell may be one that the flow excludes
-# the scan flops are the SDFH twins that the flow's own scan swap uses, which the platform's SDF* would bar
-set added_cells 0
-set resized_cells 0
-set barred {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isFiller] || [[$inst getMaster] isBlock]} continue
-    set name [$inst getName]
-    if {![dict exists $base_cells $name]} {
-        incr added_cells
-    } elseif {[dict get $base_cells $name] ne $master} {
-        incr resized_cells
-    } else {
-        continue
-    }
-    if {[regexp {^SDFHx\d_ASAP7_75t_\w+$} $master]} continue
-    foreach pattern $::env(DONT_USE_CELLS) {
-        if {[string match $pattern $master]} {
-            lappend barred "$name ($master)"
-            break
-        }
-    }
-}
-puts "eco: $added_cells cells added in all, $resized_cells resized, [llength $removed] removed: [join $removed]"
-if {[llength $barred]} {
-    utl::error FLW 42 "[llength $barred] added or resized cells are excluded by the flow: [join $barred {, }]"
-}
-puts "eco: every added or resized cell is allowed by the flow"
 
 write_db $::env(RESULTS_DIR)/$::env(FLC_ECO_RESULT)
