@@ -81,6 +81,13 @@ eco-top-synth-eqcheck: $(ECO_TOP_NETLIST)
 # equivalence of the routed ECO netlist with the patched RTL, the slices as boxes, with both clocks
 # the routed netlist keeps the generated names of the base synthesis, which the patched synthesis gives to other
 # signals, so the proof takes no hints from its stages
-ECO_TOP_PROOF_NETLIST ?= $(ECO_TOP_FINAL)/flc_top.v
+# The change's registers are spares under their own names, so a copy of the netlist gives each the name of the RTL
+# register that it holds, from the map that the change script writes, and the proof pairs them by name.
+ECO_TOP_PROOF_NETLIST ?= $(ECO_TOP_BUILD)/proof/flc_top.v
+
+$(ECO_TOP_BUILD)/proof/flc_top.v: $(ECO_TOP_FINAL)/flc_top.def scripts/rename_instances.py
+	@mkdir -p $(@D)
+	python3 scripts/rename_instances.py $(ECO_TOP_FINAL)/flc_top.v $(ECO_TOP_RESULTS)/eco_registers.map -o $@
+
 eco-top-eqcheck: $(ECO_TOP_NETLIST) $(ECO_TOP_PROOF_NETLIST)
 	$(call prove_equal,flc_top,$(ECO_TOP_RTL),$(ECO_TOP_PROOF_NETLIST),$(ECO_TOP_BUILD)/eqcheck,$(abspath $(ECO_TOP_SLICE_LIB)),scan_en: 0,scan_out,,clk$(comma) ring_clk)

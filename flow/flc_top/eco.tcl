@@ -557,4 +557,14 @@ foreach corner {slow fast} {
     puts "eco hold $corner [format %.1f [worst_slack -corner $corner -min]] ps"
 }
 
+# the RTL register that each spare register now holds, for the proof of the routed netlist
+set map [open $::env(RESULTS_DIR)/eco_registers.map w]
+dict for {name entry} $::spare_used {
+    lassign $entry kind purpose
+    if {[regexp {^(SDFH|DFFHQN)} $kind]} {
+        puts $map "$name [string map {\\\[ \[ \\\] \]} $purpose]"
+    }
+}
+close $map
+
 write_db $::env(RESULTS_DIR)/$::env(FLC_ECO_RESULT)
