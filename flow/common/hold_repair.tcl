@@ -94,6 +94,41 @@ for {set round 1} {$round <= 2 && [hold_failures $margin]} {incr round} {
     report_hold "round $round"
 }
 
+# setup ends within SETUP_SWAP_MARGIN of the clock on the extracted parasitics take the SLVT twin of each cell on
+# their paths, which keeps every footprint, place and wire, so it comes after the hold rounds' routing
+if {[info exists ::env(SETUP_SWAP_MARGIN)] && $::env(SETUP_SWAP_MARGIN) ne ""} {
+    set swapped {}
+    for {set round 1} {$round <= 3} {incr round} {
+        set count 0
+        foreach path [find_timing_paths -path_delay max -slack_max $::env(SETUP_SWAP_MARGIN) -group_path_count 200 \
+                -endpoint_path_count 1] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} continue
+                set cell [get_cells -of_objects $pin]
+                set name [get_property $cell name]
+                set inst [$block findInst $name]
+                if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isSequential]} continue
+                set master [[$inst getMaster] getName]
+                if {![regexp {^(.*_ASAP7_75t)_(L|R)$} $master -> stem]} continue
+                if {[regexp {^(ICG|TIE|DECAP|FILL|TAP)} $master]} continue
+                set twin [get_lib_cells -quiet */${stem}_SL]
+                if {$twin eq ""} continue
+                # a cell on a path with little hold slack keeps its threshold, since the twin is faster on both
+                set hold [get_property $pin slack_min]
+                if {$hold eq "" || $hold < 2 * $margin + 5} continue
+                replace_cell $cell [lindex $twin 0]
+                lappend swapped "$name $master"
+                incr count
+            }
+        }
+        puts "setup swap round $round: $count cells to SLVT"
+        if {$count == 0} break
+    }
+    puts "setup swap: [llength $swapped] cells to SLVT"
+    report_hold "after the swap"
+}
+
 # the router must leave no violation behind
 if {$added > 0} {
     set channel [open $::env(REPORTS_DIR)/5_route_hold_drc.rpt]

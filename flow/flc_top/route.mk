@@ -25,3 +25,4 @@ export SKIP_REPORT_METRICS = 1
 # apart on one layout, which left a key input at +0.4 ps in sign-off against +4.1 ps here, so ports keep 10 ps.
 export HOLD_REPAIR_SETUP = $(FLC_TOP_FLOW)/global_route.tcl $(FLC_TOP_FLOW)/route_constraints.tcl
 export HOLD_REPAIR_MARGIN = 10
+export SETUP_SWAP_MARGIN = 25
