@@ -79,6 +79,11 @@ The margin of attempt 4 is the layout flow's alone (``flow/flc_top/change_margin
 It cost base hold buffers: the top's three repairs added 1,149, 48 and 534, against 600, 302 and 130 without it.
 The change takes 187 spares and leaves 221.
 
+Sign-off of the base top with the 160 ps margin found one setup end 0.8 ps short (``scan_in[1]`` to ``u_slice_0/scan_in[1]`` in mode func at SS, through the port's buffers), where the flow's extraction had read +10.4 ps.
+The hold repair's rerouting after the flow's last setup repair had taken the slack there.
+The route stage's hold repair now ends with a swap to SLVT on the extracted parasitics (``SETUP_SWAP_MARGIN``, 25 ps at the top): every cell of a path within 25 ps of the clock takes its SLVT twin, which keeps its footprint, place and wires, unless a hold path through it has less than 25 ps.
+A first form of the swap ran before the hold rounds, whose rerouting then undid it (+44.5 ps after the swap, +10.4 ps after the rounds); a second ran after them without the hold guard and took the fast hold from 10.1 to 5.7 ps.
+
 Masks
 -----
 
