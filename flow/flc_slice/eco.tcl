@@ -261,14 +261,11 @@ puts "eco: [llength $opened] old write-data drivers left with open outputs: $ope
 
 # the epoch and its change level reach the compare, insert, stash and write sites through a repeater beside
 # their registers
-# a register by the pins takes a second repeater in the spine
+# one BUFx6f beside each register drives the sites, from the pins too, where a second repeater in the spine
+# cost more in its own delay than it saved on the wire
 foreach net [concat $epoch_n [list $epoch_change]] driver $port_registers {
     lassign [$driver getLocation] dx dy
-    set stages [list [list BUFx6f $dx $dy]]
-    if {abs($dx - $select_x) + abs($dy - $select_y) > 40 * [$block getDbUnitsPerMicron]} {
-        lappend stages [list BUFx6f $spine_x $spine_y]
-    }
-    spare_chain $net $stages 6 "[$net getName]"
+    spare_chain $net [list [list BUFx6f $dx $dy]] 6 "[$net getName]"
 }
 spare_close_ties
 
