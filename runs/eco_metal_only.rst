@@ -40,8 +40,11 @@ No.  Change                                                       Result        
      bit 1 by the pins
 5    as 4, that XOR beside its register                           -13.5 ps (GR)    ``ctl_spare[0]`` reached the way select through a
                                                                                    BUFx2 and a spine BUFx4
-6    as 5, each pin driving the way select through one BUFx6f     -2.6 ps (GR),    met
-                                                                  sign-off +5.5
+6    as 5, each pin driving the way select through one BUFx6f     -2.6 ps (GR),    sign-off passed, but the slice's timing view
+                                                                  sign-off +5.5    gave a minimum period of 953.0 ps (943 ps clock),
+                                                                                   which fails the top
+7    as 6, one BUFx6f by each epoch register driving its sites,   +20.7 ps (GR)    met; minimum period 931.3 ps
+     the spine repeater dropped
 ===  ===========================================================  ===============  ==================================================
 
 A further base with four flops at each site failed port skew by 57.7 ps (``u_insert.done_lost``), so the plan stays at two and six.
@@ -82,6 +85,7 @@ The change takes 187 spares and leaves 221.
 Sign-off of the base top with the 160 ps margin found one setup end 0.8 ps short (``scan_in[1]`` to ``u_slice_0/scan_in[1]`` in mode func at SS, through the port's buffers), where the flow's extraction had read +10.4 ps.
 The hold repair's rerouting after the flow's last setup repair had taken the slack there.
 The route stage's hold repair now ends with a swap to SLVT on the extracted parasitics (``SETUP_SWAP_MARGIN``, 25 ps at the top): every cell of a path within 25 ps of the clock takes its SLVT twin, which keeps its footprint, place and wires, unless a hold path through it has less than 25 ps.
+The changed top then broke the slew limit on 17 pins (up to 492 ps against 320 ps) where the change carries the ring node's input stage, at the north edge, 190 um to the ring node; every net of the change that runs over 80 um from a driver that is not a buffer now takes a strong spare near the driver for its far sinks (with 120 um and inverters left out, two pins stayed over, at 399 ps and 386 ps).
 A first form of the swap ran before the hold rounds, whose rerouting then undid it (+44.5 ps after the swap, +10.4 ps after the rounds); a second ran after them without the hold guard and took the fast hold from 10.1 to 5.7 ps.
 
 Masks

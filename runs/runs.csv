@@ -42,3 +42,19 @@ release_1_1_slice,flc_slice,final,86.8,0.0,4.5,,0,2898.3,17480,release 1.1 at ef
 release_1_1_slice_eco,flc_slice,final,24.4,0.0,8.4,,0,2906.9,17554,release 1.1 at ef56e8a; ECO slice (78 added, 4 removed); SIGNOFF PASS with the release bars; 29 checks
 release_1_1_top,flc_top,final,32.2,0.0,4.3,,0,7484.0,50210,release 1.1 at ef56e8a; SIGNOFF PASS with the release bars; 29 checks; IR 1.77%; 1045 hold buffers
 release_1_1_top_eco,flc_top,final,32.0,0.0,4.1,,0,7510.8,50392,release 1.1 at ef56e8a; ECO top (198 added, 16 removed); SIGNOFF PASS with the release bars; 30 checks
+spares_slice_base3,flc_slice,final,106.9,0.0,2.4,,0,2939.4,17824,spare plan 2 way-select / 6 pin flops; sign-off PASS 28 checks; port skew passes; 208 spares 48 ties
+spares_slice_base4,flc_slice,final,,,,,,,,spare plan 4 / 4 flops; clocks check failed: port skew 57.7 ps over the mean (limit 47.15)
+eco_slice_metal_1,flc_slice,eco,-135.1,,,,,,,metal-only change; epoch registers by the pins; no repeaters (GR)
+eco_slice_metal_2,flc_slice,eco,-88.0,,,,,,,metal-only change; registers by the pins; BUFx4 repeaters by the pins and in the spine (GR)
+eco_slice_metal_3,flc_slice,eco,21.1,,,,,,,metal-only change; registers at the way select of a plan with six flops there; base failed port skew 52.1 ps
+eco_slice_metal_6,flc_slice,final,5.5,0.0,3.3,,0,2939.4,17824,metal-only change on base 3; sign-off PASS 29 checks; 56 spares; timing view min period 953.0 ps over the clock
+eco_slice_metal_7,flc_slice,eco,20.7,,13.2,,,,,one BUFx6f from each epoch register; view min period 931.3 ps (GR)
+eco_top_metal_1,flc_top,eco,-360.3,,,,,,,metal-only change; 1.1's gates on the nearest spares (GR)
+eco_top_metal_2,flc_top,eco,-174.6,,,,,,,buffer trees of slice-site spares (GR)
+eco_top_metal_3,flc_top,eco,-316.4,,,,,,,late next states one gate from their registers; tree chained (GR)
+eco_top_metal_4,flc_top,eco,-39.0,,,,,,,base margin 100 ps on the change's twelve ends (GR)
+eco_top_metal_6,flc_top,eco,5.9,,15.8,,,,,margin 160 ps; no-pass root BUFx5; epoch trunk and inverters (GR)
+top_base_margin160,flc_top,final,-0.8,,2.0,,0,7642.2,,sign-off subset: scan_in[1] into slice 0 short after the hold repair's rerouting
+top_base_swap,flc_top,final,16.7,0.0,2.0,,0,7642.2,,SLVT swap after the hold rounds; sign-off subset passes (without drc and the logic checks)
+eco_top_metal_7,flc_top,final,15.9,0.0,1.9,,0,,,sign-off subset: slew 17 pins over on input-stage nets; min period of the slice view 953.0 ps
+eco_top_metal_8,flc_top,eco,13.5,,15.3,,,,,change's long nets chained behind a strong spare of the input stage (GR)

@@ -231,7 +231,8 @@ proc spare_chain {net stages far_um purpose} {
     set far [expr {$far_um * [[spare_block] getDbUnitsPerMicron]}]
     set sinks {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
+        # a block's location is its corner, not its pin's
+        if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
             continue
         }
         lassign [[$iterm getInst] getLocation] x y

@@ -534,9 +534,9 @@ foreach bit {0 1 2} {
         A1 $agree A2 $stage2($bit) B1 $disagree B2 $mirror($bit)
 }
 
-# a net that the change carries more than 120 um from its driver, between the ring node's input stage at the north
-# edge and the ring node, takes a strong spare buffer of the driver's site for its far sinks; buffers of the trees
-# above drive their own hops
+# a net that the change carries more than 80 um from its driver, between the ring node's input stage at the north
+# edge and the ring node, takes a strong spare buffer near the driver for its far sinks; buffers of the trees above
+# drive their own hops
 foreach name [lsort -unique $::spare_nets] {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
@@ -546,18 +546,18 @@ foreach name [lsort -unique $::spare_nets] {
             set driver [$term getInst]
         }
     }
-    if {$driver eq "NULL" || [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} continue
+    if {$driver eq "NULL" || [regexp {^BUF} [[$driver getMaster] getName]]} continue
     lassign [$driver getLocation] dx dy
     set far 0
     foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} continue
+        if {[$term isOutputSignal] || [[[$term getInst] getMaster] isBlock]} continue
         lassign [[$term getInst] getLocation] x y
-        if {abs($x - $dx) + abs($y - $dy) > 120 * [$block getDbUnitsPerMicron]} {
+        if {abs($x - $dx) + abs($y - $dy) > 80 * [$block getDbUnitsPerMicron]} {
             set far 1
         }
     }
     if {$far} {
-        spare_chain $net [list [list {BUFx[15]*} $dx $dy]] 120 $name
+        spare_chain $net [list [list {BUFx[1356]*} $dx $dy]] 80 $name
     }
 }
 
