@@ -49,7 +49,7 @@ No.  Change                                                       Result        
 
 A further base with four flops at each site failed port skew by 57.7 ps (``u_insert.done_lost``), so the plan stays at two and six.
 The base of attempt 6 passes the clocks check with the way select's spares clocked on an early leaf (279.5 ps against 332.5 ps for those by the pins, on the flow's parasitics), which is why the script takes the earliest-clocked spare register for each epoch register.
-The change takes 56 spares and leaves 152.
+With the BUFx6f repeater per epoch register of attempt 7, the change takes 54 of the 208 spares and leaves 154 (``make eco-changes`` on the release 1.2 scripts).
 The old write-data drivers of bits 125:124 (``rebuffer1317``, ``rebuffer1318``) keep their places with their outputs open.
 
 Top
@@ -80,28 +80,34 @@ With kept = !release_pass & (changing & !reset | start & !run) and started = !re
 The acknowledge takes ``state_next(1)`` through two NAND2 instead of an AO21.
 The margin of attempt 4 is the layout flow's alone (``flow/flc_top/change_margin.tcl``, sourced after the constraints in the tree stage's repair); sign-off and the change script read the project's constraints.
 It cost base hold buffers: the top's three repairs added 1,149, 48 and 534, against 600, 302 and 130 without it.
-The change takes 187 spares and leaves 221.
+Attempt 6 took 187 spares; with the chains on long nets described below, the change takes 194 of the 408 and leaves 214 (``make eco-changes`` on the release 1.2 scripts).
 
 Sign-off of the base top with the 160 ps margin found one setup end 0.8 ps short (``scan_in[1]`` to ``u_slice_0/scan_in[1]`` in mode func at SS, through the port's buffers), where the flow's extraction had read +10.4 ps.
 The hold repair's rerouting after the flow's last setup repair had taken the slack there.
 The route stage's hold repair now ends with a swap to SLVT on the extracted parasitics (``SETUP_SWAP_MARGIN``, 25 ps at the top): every cell of a path within 25 ps of the clock takes its SLVT twin, which keeps its footprint, place and wires, unless a hold path through it has less than 25 ps.
-The changed top then broke the slew limit on 17 pins (up to 492 ps against 320 ps) where the change carries the ring node's input stage, at the north edge, 190 um to the ring node; every net of the change that runs over 80 um from a driver that is not a buffer now takes a strong spare near the driver for its far sinks (with 120 um and inverters left out, two pins stayed over, at 399 ps and 386 ps).
 A first form of the swap ran before the hold rounds, whose rerouting then undid it (+44.5 ps after the swap, +10.4 ps after the rounds); a second ran after them without the hold guard and took the fast hold from 10.1 to 5.7 ps.
+The changed top then broke the slew limit on 17 pins (up to 492 ps against 320 ps) where the change carries the ring node's input stage, at the north edge, 190 um to the ring node; every net of the change that runs over 80 um from a driver that is not a buffer now takes a strong spare near the driver for its far sinks (with 120 um and inverters left out, two pins stayed over, at 399 ps and 386 ps).
+With the 80 um rule the changed top's electrical and slack checks passed on the dev layout.
+
+The changed top's crossing entries named the RTL registers of the epoch handshake, the epoch and the epoch value, as release 1.1's placed change did.
+A metal-only change keeps the spare flops' names, so the crossings check found seven crossings between ``spare_flush_*`` and ``spare_ring_node_*`` flops that no entry named, and three entries that matched nothing.
+The entries now name the spare flops, and their reasons the register that each holds, from the change script's register map (``eco_registers.map``); the crossings check then passed on the dev layout.
 
 Masks
 -----
 
 The change scripts keep every base cell, fill and tap in place, and sign-off's frozen check (``base_layers``) confirms it at each level.
-``make eco-changes`` on the dev layouts of attempt 6 gave:
+``make eco-changes`` on the dev layouts built from the release 1.2 scripts (``make signoff`` at 4 threads) gave:
 
 ======  ===========  =========================  ===================================================
 Level   Spares used  Nets rerouted              Layers whose wiring differs
 ======  ===========  =========================  ===================================================
-Slice   56 of 208    139 (52 new, 2 removed,    M1 (via ends only), V1, M2, V2, M3, V3, M4, V4, M5
-                     85 changed)
-Top     187 of 408   702 (163 new, 30 removed,  M1 (via ends only), V1 to V6, M2 to M7
-                     509 changed)
+Slice   54 of 208    139 (51 new, 2 removed,    M1 (via ends only), V1, M2, V2, M3, V3, M4, V4, M5
+                     86 changed)
+Top     194 of 408   746 (168 new, 30 removed,  M1 (via ends only), V1 to V6, M2 to M7
+                     548 changed)
 ======  ===========  =========================  ===================================================
 
-The front-end layers and M1's shapes are shared, and every via and metal layer from V1 up to the top routing layer is touched.
-The router moves wires of neighbouring nets as it routes the changed ones, so a change this size reaches every routing layer; the closing notes' way to hold whole masks (routing the changed nets in a scratch session with the held nets made special) was not tried.
+The spares taken, by kind, are in the release record (``runs/release_1.2.rst``).
+The components and special nets of each DEF are identical between the revisions, so the front-end layers, M1's shapes and the power grid are shared, and every via and metal layer from V1 up to the top routing layer is touched.
+The router moves wires of neighbouring nets as it routes the changed ones, so a change this size reaches every routing layer; holding whole masks, by routing the changed nets in a scratch session with the held nets made special, was not tried.

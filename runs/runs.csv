@@ -58,3 +58,6 @@ top_base_margin160,flc_top,final,-0.8,,2.0,,0,7642.2,,sign-off subset: scan_in[1
 top_base_swap,flc_top,final,16.7,0.0,2.0,,0,7642.2,,SLVT swap after the hold rounds; sign-off subset passes (without drc and the logic checks)
 eco_top_metal_7,flc_top,final,15.9,0.0,1.9,,0,,,sign-off subset: slew 17 pins over on input-stage nets; min period of the slice view 953.0 ps
 eco_top_metal_8,flc_top,eco,13.5,,15.3,,,,,change's long nets chained behind a strong spare of the input stage (GR)
+rel12_dev_slice,flc_slice,signoff,107.0,0.0,2.4,,0,2939.4,17824,development build of the release 1.2 scripts at 4 threads; whole sign-off run PASS and recorded
+rel12_dev_slice_eco,flc_slice_eco,signoff,27.2,0.0,3.0,,0,2939.4,17824,development build; whole sign-off run PASS and recorded; 54 of 208 spares used
+rel12_dev_top_eco,flc_top_eco,signoff,17.2,0.0,2.0,,,7642.2,51944,development build; crossings failed: entries named RTL registers that spare flops hold; entries now name the spares
