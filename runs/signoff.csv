@@ -88,6 +88,6 @@ flc_top_eco,max_delays_ns,30.943
 flc_top_eco,period_ns,0.943
 flc_top_eco,power_mw,239.391
 flc_top_eco,setup_slack_ns,0.015894
-flc_top_eco,synth_cells,41041
+flc_top_eco,synth_cells,39499
 flc_top_eco,timed_endpoints,49009
 flc_top_eco,wire_length_um,753533
