@@ -61,3 +61,7 @@ eco_top_metal_8,flc_top,eco,13.5,,15.3,,,,,change's long nets chained behind a s
 rel12_dev_slice,flc_slice,signoff,107.0,0.0,2.4,,0,2939.4,17824,development build of the release 1.2 scripts at 4 threads; whole sign-off run PASS and recorded
 rel12_dev_slice_eco,flc_slice_eco,signoff,27.2,0.0,3.0,,0,2939.4,17824,development build; whole sign-off run PASS and recorded; 54 of 208 spares used
 rel12_dev_top_eco,flc_top_eco,signoff,17.2,0.0,2.0,,,7642.2,51944,development build; crossings failed: entries named RTL registers that spare flops hold; entries now name the spares
+rel12_slice,flc_slice,signoff,107.0,0.0,2.4,,0,2939.4,17824,release 1.2 run (clone of c5947eb); SIGNOFF PASS with the release bars
+rel12_slice_eco,flc_slice_eco,signoff,27.2,0.0,3.0,,0,2939.4,17824,release 1.2 run; SIGNOFF PASS with the release bars; 54 of 208 spares used
+rel12_top,flc_top,signoff,16.7,0.0,2.0,,0,7642.2,51944,release 1.2 run; SIGNOFF PASS with the release bars
+rel12_top_eco,flc_top_eco,signoff,17.2,0.0,2.0,,0,7642.2,51944,release 1.2 run: record failed on a stale synth_cells row; renewed in 24edc4f; second run SIGNOFF PASS with the release bars
