@@ -13,7 +13,7 @@ SIM_START ?= 0
 
 SIM_MODELS := $(wildcard tb/models/*.sv)
 SIM_RTL := $(wildcard rtl/*.sv)
-SIM_BENCH := tb/flc_tb_pkg.sv tb/flc_tb_engine.sv tb/flc_tb_ring.sv tb/flc_tb.sv
+SIM_BENCH := tb/flc_tb_pkg.sv tb/flc_tb_engine.sv tb/flc_tb_ring.sv tb/flc_tb.sv tb/flc_slice_checks.sv tb/flc_top_checks.sv
 
 .PHONY: sim sim-build
 
