@@ -40,6 +40,7 @@ SLICE_FLOORPLAN_INPUTS = $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_FLOW)/config.mk $
 	$(SLICE_FLOW)/pdn.tcl $(SLICE_FLOW)/pin_access.tcl flow/common/scan_swap.tcl scripts/slice_outline.py
 SLICE_PLACE_INPUTS = flow/common/scan_stitch.tcl flow/common/spares.tcl $(SLICE_FLOW)/spares.tcl
 SLICE_CTS_INPUTS = $(SLICE_FLOW)/route.mk $(SLICE_FLOW)/cts_prepare.tcl $(SLICE_FLOW)/cts_repair.tcl $(SLICE_FLOW)/modes.tcl \
+	flow/common/port_registers.tcl \
 	$(SLICE_FLOW)/global_route_stage.tcl flow/common/repair_args.tcl $(SLICE_SDC_SHIFT) tools/slice_layout.mk
 SLICE_ROUTE_INPUTS = $(SLICE_FLOW)/fill_rows.tcl flow/common/hold_repair.tcl
 

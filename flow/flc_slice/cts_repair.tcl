@@ -106,6 +106,144 @@ global_connect
 # the port delays count from the mean clock arrival, which the constraints find only once the tree stands
 source $::env(FLC_SLICE_FLOW)/modes.tcl
 estimate_parasitics -placement
+
+# port branch
+# The port delays count from the mean clock arrival at the port registers, and their skew to that mean is
+# bounded. The gated port registers sit on the request, response and insert port gates' branches, and the tree
+# builder hung the ungated ones on its latest leaves, about 40 ps after them, among other sinks. The ungated port
+# registers and the spare flops, which a change may turn into port registers, get a branch of their own: a leaf
+# for each group that shared a leaf, all fed by one root buffer from the level of the tree that brings the branch
+# nearest the gated port registers' mean arrival. Only that one net of the tree takes a new load.
+source $::env(FLC_SLICE_FLOW)/../common/port_registers.tcl
+set port_registers [port_registers $block {clk scan_en}]
+
+proc clock_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property [get_pins [[$pin getInst] getName]/CLK] arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+proc place_at_centre {inst pins} {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+        lassign [[$pin getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $inst setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+    $inst setPlacementStatus PLACED
+}
+
+set gated_pins {}
+set port_groups {}
+dict for {name inst} $port_registers {
+    set pin [$inst findITerm CLK]
+    set leaf [clock_driver [$pin getNet]]
+    if {[lsearch -exact $leaves $leaf] >= 0} {
+        dict lappend port_groups [$leaf getName] $pin
+    } else {
+        lappend gated_pins $pin
+    }
+}
+foreach inst [$block getInsts] {
+    if {![string match spare_*SDFH* [$inst getName]]} continue
+    set pin [$inst findITerm CLK]
+    dict lappend port_groups [[clock_driver [$pin getNet]] getName] $pin
+}
+set target [clock_arrival $gated_pins]
+puts [format "port branch: %d port registers, %d gated at %.1f ps" [dict size $port_registers] [llength $gated_pins] $target]
+
+set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] clkbuf_port_root]
+set root_net [odb::dbNet_create $block clknet_port_root]
+$root_net setSigType CLOCK
+[$root findITerm Y] connect $root_net
+set branch_pins {}
+set port_leaves {}
+set index 0
+dict for {leaf_name pins} $port_groups {
+    set leaf [$block findInst $leaf_name]
+    if {$index == 0} {
+        set first_leaf $leaf
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "clkbuf_port_$index"]
+    place_at_centre $buffer $pins
+    lappend port_leaves $buffer
+    set net [odb::dbNet_create $block "clknet_port_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+        lappend branch_pins $pin
+    }
+    incr index
+}
+place_at_centre $root [lmap buffer $port_leaves {$buffer findITerm A}]
+
+# each level above the first group's old leaf in turn, and each size of the root, keeping the nearest to the target
+set source [clock_input $first_leaf]
+set best ""
+while {$source ne "NULL"} {
+    [$root findITerm A] connect $source
+    foreach size {16f 12f 8 6f 5 4 3 2} {
+        set master [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_R]
+        $root swapMaster $master
+        estimate_parasitics -placement
+        set arrival [clock_arrival $branch_pins]
+        if {$best eq "" || abs($arrival - $target) < $best} {
+            set best [expr {abs($arrival - $target)}]
+            set best_source $source
+            set best_master $master
+        }
+    }
+    [$root findITerm A] disconnect
+    set driver [clock_driver $source]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set source [clock_input $driver]
+}
+[$root findITerm A] connect $best_source
+$root swapMaster $best_master
+
+dict for {leaf_name pins} $port_groups {
+    set leaf [$block findInst $leaf_name]
+    set old_net [[$leaf findITerm Y] getNet]
+    if {[llength [$old_net getITerms]] == 1} {
+        [$leaf findITerm A] disconnect
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $old_net
+    }
+}
+global_connect
+estimate_parasitics -placement
+puts [format "port branch: %d sinks on %d leaves, %s from %s, at %.1f ps" [llength $branch_pins] [llength $port_leaves] \
+    [$best_master getName] [$best_source getName] [clock_arrival $branch_pins]]
+foreach buffer $port_leaves {
+    set pins {}
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins $iterm
+        }
+    }
+    puts [format "port branch: %s drives %d sinks at %.1f ps" [$buffer getName] [llength $pins] [clock_arrival $pins]]
+}
+
+set arrivals {}
+dict for {name inst} $port_registers {
+    lappend arrivals [get_property [get_pins $name/CLK] arrival_max_rise]
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set spread 0.0
+foreach arrival $arrivals {
+    set spread [expr {max($spread, abs($arrival - $mean))}]
+}
+puts [format "port branch: port registers within %.1f ps of their mean arrival %.1f ps" $spread $mean]
+if {$spread > $::env(PORT_SKEW_LIMIT)} {
+    utl::error FLW 31 "port registers [format %.1f $spread] ps from their mean arrival, over $::env(PORT_SKEW_LIMIT) ps"
+}
 report_clock_skew
 repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement

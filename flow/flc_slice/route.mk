@@ -9,6 +9,9 @@ export FLC_SLICE_FLOW := $(FLC_SLICE_FLOW)
 # the hold margin covers what the global route's estimate misses against extraction (under 5 ps at 95% of the
 # repaired ends), and what extraction still finds short is repaired once routed
 export SETUP_SLACK_MARGIN = 10
+# the port registers' spread about their mean arrival on the tree's estimate, against 47 ps at sign-off, which
+# leaves room for legalizing, routing and extraction (3 ps on release 1.2's layout)
+export PORT_SKEW_LIMIT = 30
 export HOLD_SLACK_MARGIN = 5
 
 # global and detailed routing, signals and clock on M2 to M5
