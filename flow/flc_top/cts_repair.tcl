@@ -22,6 +22,21 @@ foreach port [$block getBTerms] {
     }
 }
 
+# hold buffers behind the port buffers
+# A hold buffer on a port's own net delays every load of the port, the setup paths among them, so the port nets
+# are kept and the repairs pad the branches behind the port buffer that need it.
+set kept_nets 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+        $net setDoNotTouch 1
+        incr kept_nets
+    }
+}
+puts "port nets kept from the repairs: $kept_nets"
+
 repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 
 # scan enable slew
