@@ -129,6 +129,60 @@ if {[info exists ::env(SETUP_SWAP_MARGIN)] && $::env(SETUP_SWAP_MARGIN) ne ""} {
     report_hold "after the swap"
 }
 
+# threshold restore
+# The repairs swap cells to SLVT on the estimates of their stage, and many of those paths have slack to spare once
+# extracted. A cell whose worst path keeps VT_RESTORE_SLACK ps of setup slack with its RVT twin takes the twin,
+# which keeps its footprint, place and wires; clock cells keep theirs, since the tree's balance rests on them.
+if {[info exists ::env(VT_RESTORE_SLACK)] && $::env(VT_RESTORE_SLACK) ne ""} {
+    set limit $::env(VT_RESTORE_SLACK)
+    set restored 0
+    set kept 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*_ASAP7_75t)_SL$} $master -> stem] || [$inst isDoNotTouch]} continue
+        if {[regexp {^(ICG|TIE|DECAP|FILL|TAP)} $master] || [[$inst getMaster] isSequential]} continue
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set output $iterm
+            }
+        }
+        if {$output eq "" || [[$output getNet] getSigType] eq "CLOCK"} continue
+        set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack < $limit} continue
+        set twin [get_lib_cells -quiet */${stem}_R]
+        if {$twin eq ""} continue
+        # the twin's input pins load the nets in front, so their drivers' paths are judged as well
+        set drivers {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
+                    lappend drivers $driver [get_property $driver slack_max]
+                }
+            }
+        }
+        set cell [get_cells -of_objects $pin]
+        replace_cell $cell [lindex $twin 0]
+        set worse [expr {[get_property $pin slack_max] < $limit}]
+        foreach {driver before} $drivers {
+            if {[get_property $driver slack_max] < min($before, $limit)} {
+                set worse 1
+            }
+        }
+        if {$worse} {
+            replace_cell $cell [lindex [get_lib_cells */$master] 0]
+            incr kept
+        } else {
+            incr restored
+        }
+    }
+    puts "threshold restore: $restored cells back to RVT, $kept kept at SLVT by their paths"
+    report_hold "after the restore"
+}
+
 # the router must leave no violation behind
 if {$added > 0} {
     set channel [open $::env(REPORTS_DIR)/5_route_hold_drc.rpt]
