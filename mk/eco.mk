@@ -81,12 +81,45 @@ $(ECO_SLICE_FINAL_DEF) $(ECO_SLICE_FINAL_GDS) &: $(ECO_SLICE_RESULTS)/6_1_fill.o
 eco-slice-synth-eqcheck: $(ECO_SLICE_NETLIST)
 	$(call prove_equal,flc_slice,$(ECO_SRC)/rtl/flc_slice.sv,$(ECO_SLICE_NETLIST),$(ECO_SLICE)/synth_eqcheck,$(SLICE_MACRO_LIB),scan_en: 0,scan_out,$(ECO_SLICE_SYNTH)/stages,,$(ECO_SRC)/rtl)
 
-# the changed slice against the patched RTL, scan held off
-# this proof of the routed netlist has ended undecided, so no record rests on it
+# the changed slice against the patched RTL, scan held off, on a copy whose spare registers take the names of the
+# registers that they hold, found from the ports and registers that feed them; no hints, as at the top
+# This proof still ends undecided, so no record rests on it.
 .PHONY: eco-slice-eqcheck eco-slice-timing eco-slice-views
 
-eco-slice-eqcheck: $(ECO_SLICE_FINAL_DEF) $(ECO_SLICE_NETLIST)
-	$(call prove_equal,flc_slice,$(ECO_SRC)/rtl/flc_slice.sv,$(ECO_SLICE_RESULTS)/6_final.v,$(ECO_SLICE)/eqcheck,$(SLICE_MACRO_LIB),scan_en: 0,scan_out,$(ECO_SLICE_SYNTH)/stages,,$(ECO_SRC)/rtl)
+ECO_SLICE_PROOF = $(ECO_SLICE)/proof
+
+$(ECO_SLICE_PROOF)/eco_registers.map: $(ECO_SLICE_FINAL_DEF) $(ECO_SLICE_NETLIST) scripts/spare_register_map.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_register_map.py $(addprefix --lib ,$(SYNTH_CELL_LIBS) $(SLICE_MACRO_LIB)) \
+		$(ECO_SLICE_NETLIST) $(ECO_SLICE_RESULTS)/6_final.v -o $@
+
+$(ECO_SLICE_PROOF)/flc_slice.v: $(ECO_SLICE_PROOF)/eco_registers.map scripts/rename_instances.py
+	python3 scripts/rename_instances.py $(ECO_SLICE_RESULTS)/6_final.v $< -o $@
+
+eco-slice-eqcheck: $(ECO_SLICE_NETLIST) $(ECO_SLICE_PROOF)/flc_slice.v
+	$(call prove_equal,flc_slice,$(ECO_SRC)/rtl/flc_slice.sv,$(ECO_SLICE_PROOF)/flc_slice.v,$(ECO_SLICE)/eqcheck,$(SLICE_MACRO_LIB),scan_en: 0,scan_out,,,$(ECO_SRC)/rtl)
+
+# the map step must refuse a map that names an instance missing from the netlist, and a netlist without the change
+ECO_MAP_FAULT = $(ECO_BUILD)/map_fault
+
+.PHONY: eco-slice-map-fault
+
+eco-slice-map-fault: $(ECO_SLICE_PROOF)/eco_registers.map
+	rm -rf $(ECO_MAP_FAULT) && mkdir -p $(ECO_MAP_FAULT)
+	sed '1s/^\([^ ]*\)/\1_absent/' $< > $(ECO_MAP_FAULT)/eco_registers.map
+	@if python3 scripts/rename_instances.py $(ECO_SLICE_RESULTS)/6_final.v $(ECO_MAP_FAULT)/eco_registers.map \
+		-o $(ECO_MAP_FAULT)/flc_slice.v > $(ECO_MAP_FAULT)/rename.log 2>&1; then \
+		echo "FAIL the renaming took a map that names a missing instance"; exit 1; \
+	fi
+	@grep -m 1 'is the name of 0 instances' $(ECO_MAP_FAULT)/rename.log \
+		|| { echo "FAIL the renaming stopped for another cause"; cat $(ECO_MAP_FAULT)/rename.log; exit 1; }
+	@if python3 scripts/spare_register_map.py $(addprefix --lib ,$(SYNTH_CELL_LIBS) $(SLICE_MACRO_LIB)) \
+		$(ECO_SLICE_NETLIST) $(SLICE_RESULTS)/6_final.v -o $(ECO_MAP_FAULT)/base.map > $(ECO_MAP_FAULT)/base.log 2>&1; then \
+		echo "FAIL the map step found the change's registers in the base netlist"; exit 1; \
+	fi
+	@grep -m 1 'wired spares' $(ECO_MAP_FAULT)/base.log \
+		|| { echo "FAIL the map step stopped for another cause"; cat $(ECO_MAP_FAULT)/base.log; exit 1; }
+	@echo "the map step refuses both, as it must"
 
 # both modes at both corners on the extracted parasitics
 eco-slice-timing: $(ECO_SLICE)/final_timing.txt

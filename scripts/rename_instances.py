@@ -34,7 +34,7 @@ def main():
     for old, new in renames.items():
         if verilog_name(new).strip() in existing:
             sys.exit(f"FAIL {new} already names an instance")
-        pattern = re.compile(r"^(\s*\S+\s+)" + re.escape(old) + r"(\s*\()", re.M)
+        pattern = re.compile(r"^(\s*\S+\s+)" + re.escape(verilog_name(old).strip()) + r"(\s*\()", re.M)
         text, count = pattern.subn(lambda m: m.group(1) + verilog_name(new) + m.group(2), text)
         if count != 1:
             sys.exit(f"FAIL {old} is the name of {count} instances, not one")
