@@ -127,6 +127,7 @@ eco-slice-timing: $(ECO_SLICE)/final_timing.txt
 $(ECO_SLICE)/final_timing.txt: $(ECO_SLICE_FINAL_DEF) $(SLICE_FLOW)/report_stage.tcl $(SLICE_SDC) $(SLICE_SDC_SHIFT)
 	SLICE_SLOW_LIBS='$(SLICE_SLOW_LIBS)' SLICE_FAST_LIBS='$(SLICE_FAST_LIBS)' SLICE_SDC=$(SLICE_SDC) SLICE_SDC_SHIFT=$(SLICE_SDC_SHIFT) \
 		SLICE_ODB=$(ECO_SLICE_RESULTS)/6_final.odb SLICE_PARASITICS=$(ECO_SLICE_RESULTS)/6_final.spef \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(LAYOUT_ESTIMATES) \
 		$(PNR_EXE) -threads $(THREADS) -exit $(SLICE_FLOW)/report_stage.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	grep -v '^generated-by' $@.log > $@ && rm $@.log
 	grep -E '^(wns|hold|tns)' $@
