@@ -184,15 +184,77 @@ Running
 
 ``make sim`` builds the testbench once in Verilator, runs every test and lists each as passed or failed, with logs in ``build/sim``.
 ``SIM_TESTS`` selects runs, ``SIM_SEED`` sets the seed, and ``SIM_START=2`` starts every register at a random value instead of zero.
-The sign-off command runs the same testbench on its own.
+It also reads the bound checks below.
+The sign-off command runs the same testbench on its own, without them.
+
+Bound checks
+------------
+
+Some rules of the interface and the specification can be seen only inside the block, at a slice's ports or at a clock gate.
+``tb/flc_slice_checks.sv`` and ``tb/flc_top_checks.sv`` check them from there, placed into the design with ``bind``.
+The sign-off command does not accept a testbench that reaches inside the design, and its design check fails with ``bench/inside`` on every ``bind``.
+The design files therefore do not list these two files, and neither the sign-off runs nor their mutants use them.
+``make sim`` and ``make eco-sim`` read both files, so the checks run in all twelve runs of both revisions.
+Each check stops its run with ``$error`` at the first failure.
+
+================  ===========================  ===================================================================================
+Check             Bound into                   Rule
+================  ===========================  ===================================================================================
+``ctl_busy``      Every ``flc_slice``          ``ctl_busy`` is high in every cycle in which a lookup, an insert or a sweep is in the slice, and low once none has been there for two cycles
+Slice gate        Every ``flc_slice_port``     The slice's clock pulses at an edge exactly when one of the gate's enable terms held before that edge or before the one preceding it
+Idle gates        Every clock gate cell        No gated clock pulses once the top's ports have been quiet for 512 ``clk`` cycles
+Flush wait        ``flc_flush_control``        After the core reset or a flush pulse, intake resumes only once every slice's ``ctl_busy`` has risen and fallen, and by the third edge at which every ``ctl_busy`` is low
+================  ===========================  ===================================================================================
+
+The ``ctl_busy`` check counts from the slice's own ports, on its own clock.
+A lookup is in the slice from its request transfer to its response transfer, and an insert from its transfer to its ``done_valid``.
+A sweep is in the slice from the edge that takes ``ctl_flush``, or the first edge after the release of ``rst_n``, for 257 cycles, which are the port register's cycle and the 256 indexes.
+Because ``ctl_busy`` is a register, the check judges each cycle at the edge after it, and allows one cycle of ``ctl_busy`` after the work has left.
+After a sweep it allows 4 cycles more, since the specification does not fix the cycle in which a sweep starts behind its port register.
+
+The slice gate check takes the enable terms of the specification's clock gating section from the ports of the slice's port unit at the top.
+They are the port's reset and the slice's ``rst_n``, ``ctl_flush``, the flush controller's sweep (``sweep_hold``), a lookup or insert queued for the slice (``req_valid``, ``ins_valid``), a lookup or insert outstanding in the slice, counted from the transfers at its ports, and ``ctl_busy``.
+The gate is open at an edge when the slice's clock rises there, which the check reads half a cycle later.
+
+The idle gate check covers every ``flc_clock_gate`` of both levels, slice gates and unit gates alike, and shows that each is closed in the idle window, when no unit has work.
+The ports are quiet while ``rst_n`` and ``key_ready`` are high, ``scan_en`` is low, and no key, result, engine request, engine answer or ring flit is offered.
+``key_ready`` is low during a sweep, a flush and an epoch change, so none of them is running then.
+The 512 cycles exceed the time that eight inserts of eight moves each take in one slice, which is the most work that can be left inside once the ports are quiet.
+Only ``workload`` keeps the ports quiet that long, and the check covers the last 580 cycles of its idle window.
+The unit gates are not checked against the work of their own units.
+The gates of the request and insert port registers in the slice open whenever the port is ready, with or without a transfer, which the clock gating section's "work in the unit" neither states nor excludes (a probe run by hand in ``workload`` saw slice 0's request port gate pulse 3,330 times, 1,924 of them without a transfer).
+
+The flush wait check reads the settle wait of the flush controller as the specification states it, which is that the controller waits until every slice's ``ctl_busy`` falls.
+It fails when the controller ends the wait on a ``ctl_busy`` that has not yet risen for the sweep.
+The specification gives no length for the settle wait, so a wait of another length that still sees every ``ctl_busy`` rise passes.
+
+``make bound-checks-fault`` runs each check on a copy of the RTL with one fault from ``tests/cases`` and passes only when the named check stops the run.
+Four of the faults are the changes of the mutants that survived the sign-off runs.
+A patch changes a module, so the faults of one slice's mutants are in every slice of the copy.
+
+=======================  =========================================================================  ================  ==============
+Case                     Change in the copy                                                         Run               Stopped by
+=======================  =========================================================================  ================  ==============
+``slice_busy_request``   A request in the slice's port register left out of ``ctl_busy``            ``miss_park``     ``ctl_busy``
+``slice_busy_transfer``  ``req_valid`` inverted in the request transfer term of ``ctl_busy``        ``miss_park``     ``ctl_busy``
+``slice_busy_insert``    ``ins_ready`` inverted in the insert transfer term of ``ctl_busy``         ``miss_park``     ``ctl_busy``
+``slice_gate_reset``     The slice's reset stage inverted in the port's reset term of the gate      ``miss_park``     Slice gate
+``settle_short``         The flush controller goes from ``RELEASE`` straight to its wait            ``flush``         Flush wait
+``ingress_gate_open``    The ingress unit gate held open                                            ``workload``      Idle gates
+=======================  =========================================================================  ================  ==============
+
+On ``slice_busy_transfer`` the flush wait check stops the run one cycle before the ``ctl_busy`` check, when intake resumes while every ``ctl_busy`` is high, so that copy leaves out the flush wait check's ``bind``.
+On ``settle_short`` intake resumes in the cycle in which the slices raise ``ctl_busy`` for the sweep.
+A copy whose settle count starts at 1 after ``RELEASE``, the change of the top's surviving mutant, passed all twelve runs of ``make sim`` with every check, run by hand like the cases above.
 
 Not covered
 -----------
 
-The testbench does not cover scan shift, the ``shift`` mode's reset lengths or counter wrap-around.
+The testbench does not cover the ``shift`` mode's reset lengths or counter wrap-around, and leaves scan shift to the check of `Scan shift`_.
 It reads ``CORE_READY`` as 0 only 6 or more ``ring_clk`` cycles into a core reset, since the interface gives no latency for it, and reads the counters during a core reset only after that point, as the specification's clock-domain crossings section requires.
-The lookup terms of a slice's ``ctl_busy`` (a request in its port register, a request transfer, a response in its queue) have no effect at the top's ports, so no run can check them.
+The lookup terms of a slice's ``ctl_busy`` (a request in its port register, a request transfer, a response in its queue) have no effect at the top's ports, so the sign-off runs cannot check them, and only the bound checks of ``make sim`` do.
 The top keeps the slice's clock gate open while it counts a lookup outstanding in the slice, and it reads ``ctl_busy`` only while intake is stopped and no lookup is in any slice, after a reset or a flush.
+The length of the flush controller's settle wait is not checked, because the specification gives none.
 
 ECO revision
 ------------
@@ -240,7 +302,7 @@ Run                                Subject shared by its tests
 ``capacity,epoch_stash``           Full ways and stash
 =================================  ===============================================
 
-The design files of both levels name these twelve runs as the bench, and ``make eco-sim`` runs the same twelve on the ECO revision's RTL with the bound checks below.
+The design files of both levels name these twelve runs as the bench, and ``make eco-sim`` runs the same twelve on the ECO revision's RTL with the bound checks of both revisions.
 
 Ring reset in an EPOCH transfer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -264,10 +326,10 @@ The bench then writes the old epoch back and inserts the flows again.
 ``FLUSHES`` at the end of the test equals the sweeps of the bench's epoch model, which sweeps only for the writes that ``EPOCH`` showed as taken.
 On the present RTL a reset in the flit's own cycle loses the write, and every later one lets the core finish the change.
 
-Bound checks
+Epoch checks
 ~~~~~~~~~~~~
 
-``eco/epoch_checks.patch`` binds checks into the design that look inside it, so only ``make eco-sim`` uses them.
+``eco/epoch_checks.patch`` adds bound checks of the epoch rule, which only ``make eco-sim`` uses, like the bound checks of both revisions.
 Each stops the run at the first failure.
 
 ===================  ==================  ====================================================================================
@@ -298,11 +360,57 @@ Twelve runs, wall clock           3.3 s                   4.9 s                 
 ================================  ======================  ======================  ===========
 
 The lines and branches not reached are the ``default`` items of the flush controller's and the insert engine's state machines, which no state code reaches.
-No survivor changes what the ports show.
-At the top, bit 0 of the settle count stuck at 1 after ``RELEASE`` shortens the settle count by one cycle, and ``ctl_busy`` rises two cycles after ``RELEASE``, so the sweep still ends at the same edge.
-Slice 1's ``slice_reset_q`` inverted in the port's reset term only keeps that slice's clock gate open.
-Slice 5's insert transfer term inverted in ``ctl_busy`` changes ``ctl_busy`` only while an insert is offered, and the top reads ``ctl_busy`` only in a sweep, when no insert is offered.
-In the slice, the two survivors lie in the lookup terms of ``ctl_busy`` (see `Not covered`_).
+The surviving mutants are those of the base revision, and `Mutants`_ gives them for both revisions.
+
+Mutants
+-------
+
+The sign-off command's mutants check draws 30 mutants over all modules and 20 more in control logic at each configuration, and runs the sign-off testbench on each, without the bound checks.
+The bars are 26 of 30 and 14 of 20.
+The figures below are from ``signoff run signoff/NAME.toml --only mutants -j 4`` with the configurations' draw, before the bound checks on a worktree at ``8aa7ba1`` and after them in the working checkout at ``347299f``, which holds them and changes only the layout flow besides, both with the ECO revision's sources written by ``make eco-src``.
+
+=================  ===================  ===================  ===================  ===================  ==================
+Configuration      All modules, before  All modules, after   Control, before      Control, after       Survivors
+=================  ===================  ===================  ===================  ===================  ==================
+``flc_slice``      28 of 30             28 of 30             20 of 20             20 of 20             4, 22
+``flc_top``        29 of 30             29 of 30             18 of 20             18 of 20             13, 96, 106
+``flc_slice_eco``  28 of 30             28 of 30             20 of 20             20 of 20             4, 22
+``flc_top_eco``    29 of 30             29 of 30             18 of 20             18 of 20             14, 97, 107
+=================  ===================  ===================  ===================  ===================  ==================
+
+The figures and survivors after equal those before, because the sign-off testbench has not changed.
+The survivors are the same changes in both revisions.
+All but the settle count are stopped by a bound check in ``make sim`` and ``make eco-sim``, as the fault cases of `Bound checks`_ show.
+
+================  ==============================================================  ==================================================================================================
+Mutant            Change                                                          Why the sign-off testbench does not stop it
+================  ==============================================================  ==================================================================================================
+Slice 4           ``request_busy`` stuck at 0 in ``ctl_busy``                     ``ctl_busy`` does not reach the top's ports. The top keeps the slice gate open while it counts a lookup outstanding in the slice, and reads ``ctl_busy`` only in a sweep, when no lookup is in any slice
+Slice 22          ``req_valid`` inverted in the request transfer term of           As for slice 4
+                  ``ctl_busy``
+Top 13, ECO 14    Bit 0 of the settle count stuck at 1 after ``RELEASE``          The settle wait is one cycle shorter, and ``ctl_busy`` rises two cycles after ``RELEASE``, so the sweep ends at the same edge and no port or clock gate changes. The specification gives no length for the wait, so no check stops it
+Top 96, ECO 97    Slice 1's ``slice_reset_q`` inverted in the port's reset term   Only keeps slice 1's clock gate open, which no port shows
+Top 106, ECO 107  Slice 5's ``ins_ready`` inverted in the insert transfer term    Changes ``ctl_busy`` only while an insert is offered, and the top reads ``ctl_busy`` only in a sweep, when no insert is offered
+                  of ``ctl_busy``
+================  ==============================================================  ==================================================================================================
+
+A copy of the checkout that lists the two files of the bound checks in the bench of all four design files shows what the checks would reach in the sign-off runs.
+Its design check fails at every configuration with ``bench/inside``, and its bench check passes all twelve runs at every configuration, so its figures are not sign-off figures.
+Its mutants check gave the following.
+
+=================  ============  ============  ====================
+Configuration      All modules   Control       Survivors
+=================  ============  ============  ====================
+``flc_slice``      30 of 30      20 of 20      none
+``flc_top``        29 of 30      19 of 20      13, 106
+``flc_slice_eco``  30 of 30      20 of 20      none
+``flc_top_eco``    29 of 30      19 of 20      14, 107
+=================  ============  ============  ====================
+
+At the slice the ``ctl_busy`` check stops mutant 4, and the flush wait check stops mutant 22 at the end of the first sweep, in both revisions.
+At the top the sign-off command flattens the whole design for its mutants and keeps the names of ports and cells alone, so only the idle gate check, which is bound into the clock gate cell, stays in the runs.
+It stops mutant 96 (97 in the ECO revision) in the idle window of ``workload``.
+Mutants 13 and 106 (14 and 107) change no port and no clock gate, so no check of the sign-off testbench can stop them at the top, wherever it is bound.
 
 Scan shift
 ----------
@@ -321,15 +429,19 @@ From the cycle in which the chain's length has been reached, every bit at ``scan
 A mismatch or an unknown bit fails the run.
 
 ``make scan-slice`` checks the placed slice and ``make scan-top`` the top's stitched netlist with the slice's netlist read beneath it.
+``make eco-scan-slice`` and ``make eco-scan-top`` check the changed netlists of the ECO revision in the same way.
 ``make scan-fault`` ties low the scan enable of the flop halfway along slice chain 3 in a copy of the netlist and passes only when the check fails on that chain alone.
 
-=====================  ======  ============  =======  ============================================
-Netlist                Chains  Length        Inverts  Result
-=====================  ======  ============  =======  ============================================
-Slice, placed          7       586 to 592    none     pass, 1,785 to 1,791 bits checked a chain
-Slice, chain 3 fault   7       586 to 592    none     fail, chain 3 has 569 wrong and 706 unknown
-=====================  ======  ============  =======  ============================================
+The figures are from the release 1.2 build, in which both revisions gave the same chains and results.
 
+=====================  ======  ============  =================  ================================================
+Netlist                Chains  Length        Inverts            Result
+=====================  ======  ============  =================  ================================================
+Slice                  7       592 to 594    none               pass in 2,385 cycles, 1,791 to 1,793 bits a chain
+Slice, chain 3 fault   7       592 to 594    none               fail, chain 3 has 607 wrong and 514 unknown bits
+Top                    72      68 to 636     chain 71 (ring)    pass in 2,553 cycles, 1,917 to 2,485 bits a chain
+=====================  ======  ============  =================  ================================================
+
+The top's chains are those of the scan section of the specification, with the slices' 56 chains of 592 to 594 flops, the top's own 14 ``clk`` chains of 618 to 636 and its two ``ring_clk`` chains of 68 and 93.
 The check covers shifting alone.
 Capture with ``scan_en`` at 0 is not simulated, stuck-at coverage is not measured, and the zero-delay run says nothing about hold time along the chains, which is left to the ``shift`` mode's timing.
-The top has not been checked yet, because its chains are not stitched.

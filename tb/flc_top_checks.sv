@@ -1,7 +1,7 @@
 package flc_checks_pkg;
 
-  // quiet cycles at the ports after which no work is left inside, more than eight inserts of eight
-  // moves each in one slice take
+  // quiet cycles at the ports after which no work is left inside, longer than eight inserts of
+  // eight moves each take in one slice
   localparam int QUIET_CYCLES = 512;
 
   bit block_idle = 1'b0;
