@@ -129,6 +129,14 @@ Once the tree stands, each macro gets a buffer of its own beside its clock pin, 
 No macro is fed from behind a clock gate, because the SRAMs run on the free clock.
 The saved stage pays for the longer wire to the macro, so the macros are clocked near the registers' mean arrival.
 
+The port delays count from the mean clock arrival at the 501 port registers, and each must be clocked within 47.15 ps (5% of the period) of that mean.
+481 of them sit behind the request, response and insert port gates, whose branches the tree builder balances closely.
+The 20 ungated ones would land on the free tree's latest leaves, about 40 ps after the gated branches, so they get a branch of their own once the tree stands, together with the eight spare flops, which a change may turn into port registers.
+Each group of these sinks that shared a leaf moves to a new leaf beside it, and one root buffer feeds every new leaf.
+The root's input net and size are chosen together so that the branch's mean arrival comes nearest the gated port registers' mean on the tree's estimate, and only that one net of the tree takes a new load.
+The flow stops when the port registers spread more than 30 ps about their mean on that estimate (``PORT_SKEW_LIMIT``), which leaves 17 ps of the bound for legalizing, routing and extraction.
+The port registers are traced in the layout from every input but ``clk`` and ``scan_en`` and back from every output, through combinational cells to a register pin other than the clock (``flow/common/port_registers.tcl``).
+
 ======================================  ==================
 Clock arrival at SS, extracted          ps
 ======================================  ==================

@@ -179,6 +179,12 @@ Once the tree stands, the flow reads the constraints again, so that the port del
 The functional constraints hold ``scan_en`` at 0, and the timer then takes no slew on its tree.
 The flow therefore repairs that tree once with the case lifted and 30% of the slew limit in hand, and keeps its 395 buffers from the later repairs, which would otherwise shrink them as buffers with endless slack.
 Every input port that drives one buffer alone also keeps it, since the repair otherwise removed the buffer behind ``ring_rst_n``, whose paths have almost a whole ring period of slack.
+The net from each such port to its buffer is kept from the repairs as well.
+A hold buffer there delays every load of the port, and release 1.2 carried 220 of them, which cost its key inputs' setup paths up to 80 ps; the hold repairs now pad only the branches behind the port buffer that need it.
+
+The repairs swap cells to SLVT on the estimates of their stages, and many of those paths have slack to spare once the layout is extracted.
+The last step of the routed hold repair therefore gives every SLVT data cell its RVT twin where its worst path, and the paths through the drivers in front of it, keep 50 ps of setup slack (``VT_RESTORE_SLACK``).
+The twin has the same footprint, so no wire moves, and clock cells keep their threshold.
 
 Power grid and bumps
 --------------------
