@@ -76,7 +76,7 @@ $(TOP_BUILD)/stamps/grt: top-inputs $(TOP_BUILD)/stages/cts
 	$(call top_stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/global_route_stage.tcl flow/common/repair_args.tcl,$(THREADS))
 
 $(TOP_BUILD)/stamps/route: top-inputs $(TOP_BUILD)/stages/grt
-	$(call top_stamp,$(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)/fill_rows.tcl $(TOP_FLOW)/route_constraints.tcl $(TOP_FLOW)/change_margin.tcl \
+	$(call top_stamp,$(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)/route.mk $(TOP_FLOW)/fill_rows.tcl $(TOP_FLOW)/route_constraints.tcl $(TOP_FLOW)/change_margin.tcl \
 		flow/common/hold_repair.tcl,$(THREADS))
 
 $(TOP_BUILD)/stamps/final: top-inputs $(TOP_BUILD)/stages/route

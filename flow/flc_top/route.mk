@@ -26,6 +26,6 @@ export SKIP_REPORT_METRICS = 1
 export HOLD_REPAIR_SETUP = $(FLC_TOP_FLOW)/global_route.tcl $(FLC_TOP_FLOW)/route_constraints.tcl
 export HOLD_REPAIR_MARGIN = 10
 export SETUP_SWAP_MARGIN = 25
-# SLVT cells go back to RVT where their paths keep 50 ps, which leaves 18 ps above the aim of +32 ps at sign-off for
-# the step from the flow's extraction (within 5 ps of sign-off at release 1.2)
-export VT_RESTORE_SLACK = 50
+# SLVT cells go back to RVT where their paths keep 100 ps, beside the change margin's ends: at 50 ps the restore
+# left the slice gates' enables behind the flush controller 56 ps, and the metal-only change took 61 ps there
+export VT_RESTORE_SLACK = 100
