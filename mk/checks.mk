@@ -66,12 +66,12 @@ DRC_SEED_RUNS = $(BUILD)/drc-seeds
 
 drc-seeds: top-final
 	for seed in $(DRC_SEEDS); do \
-		signoff run signoff/flc_top.toml --only drc --seed $$seed -j $(THREADS) --out $(DRC_SEED_RUNS)/base-seed$$seed || exit 1; \
+		signoff run signoff/flc_top.toml --only drc --seed $$seed -j $(SIGNOFF_JOBS) --out $(DRC_SEED_RUNS)/base-seed$$seed || exit 1; \
 	done
 
 eco-drc-seeds: eco-top-layout
 	for seed in $(DRC_SEEDS); do \
-		signoff run signoff/flc_top_eco.toml --only drc --seed $$seed -j $(THREADS) --out $(DRC_SEED_RUNS)/eco-seed$$seed || exit 1; \
+		signoff run signoff/flc_top_eco.toml --only drc --seed $$seed -j $(SIGNOFF_JOBS) --out $(DRC_SEED_RUNS)/eco-seed$$seed || exit 1; \
 	done
 
 drc-windows:
