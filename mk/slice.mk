@@ -42,7 +42,7 @@ SLICE_PLACE_INPUTS = flow/common/scan_stitch.tcl flow/common/spares.tcl $(SLICE_
 SLICE_CTS_INPUTS = $(SLICE_FLOW)/route.mk $(SLICE_FLOW)/cts_prepare.tcl $(SLICE_FLOW)/cts_repair.tcl $(SLICE_FLOW)/modes.tcl \
 	flow/common/port_registers.tcl \
 	$(SLICE_FLOW)/global_route_stage.tcl flow/common/repair_args.tcl $(SLICE_SDC_SHIFT) tools/slice_layout.mk
-SLICE_ROUTE_INPUTS = $(SLICE_FLOW)/fill_rows.tcl flow/common/hold_repair.tcl
+SLICE_ROUTE_INPUTS = $(SLICE_FLOW)/route.mk $(SLICE_FLOW)/fill_rows.tcl flow/common/hold_repair.tcl
 
 $(SLICE_BUILD)/stamps/%.sha: FORCE
 	@mkdir -p $(@D)
