@@ -65,3 +65,16 @@ rel12_slice,flc_slice,signoff,107.0,0.0,2.4,,0,2939.4,17824,release 1.2 run (clo
 rel12_slice_eco,flc_slice_eco,signoff,27.2,0.0,3.0,,0,2939.4,17824,release 1.2 run; SIGNOFF PASS with the release bars; 54 of 208 spares used
 rel12_top,flc_top,signoff,16.7,0.0,2.0,,0,7642.2,51944,release 1.2 run; SIGNOFF PASS with the release bars
 rel12_top_eco,flc_top_eco,signoff,17.2,0.0,2.0,,0,7642.2,51944,release 1.2 run: record failed on a stale synth_cells row; renewed in 24edc4f; second run SIGNOFF PASS with the release bars
+trial13_slice_branch,flc_slice,signoff,94.2,0.0,3.7,,,,17847,port branch on the shipped spare plan; --only clocks and slack; port skew 13.9 ps at SS (46.8 before); 394 hold buffers
+trial13_slice_eco_branch,flc_slice_eco,signoff,64.0,0.0,3.8,,,,,metal-only change on it with epoch bit 1 by the pins; --only clocks and slack; port skew 14.1 ps
+trial13_slice_plan44,flc_slice,signoff,60.0,0.0,4.2,,,,17872,four spare flops at each site with the port branch; --only clocks and slack; port skew 14.8 ps (57.7 without the branch); 411 hold buffers
+trial13_slice_eco_plan44,flc_slice_eco,signoff,58.7,0.0,4.4,,,,,epoch bit 1 at the way select; --only clocks and slack; worst path the base's SRAM read into the compare
+trial13_top_port_nets,flc_top,signoff,34.0,0.0,2.5,,,,51092,port nets kept from the repairs on release 1.2's placement and slice views; --only slack; 1677 hold buffers; SLVT 4.2%
+trial13_top_eco_port_nets,flc_top_eco,signoff,30.6,0.0,2.5,,,,,metal-only change on it with release 1.2's changed slice views; --only slack; epoch repeaters to the slices' ctl_spare[0]
+trial13_top_no_margin,flc_top,signoff,16.4,0.0,2.5,,,,52200,as top_port_nets without the change margin; --only slack; 1963 hold buffers; the changed top missed by 147.3 ps on the flow's extraction
+dev13_top_port_nets,flc_top,signoff,53.0,0.0,5.2,,,,50520,development build with the slice's port branch and new views; --only slack and clocks; 897 hold buffers; SLVT 6.65%
+dev13_top_eco_port_nets,flc_top_eco,signoff,52.1,0.0,5.2,,,,,metal-only change on dev13_top_port_nets; --only slack
+dev13_slice,flc_slice,signoff,94.2,0.0,3.7,,0,2928.6,17847,release 1.3 development build (833de9a's scripts); whole --record run; SIGNOFF PASS; port skew 13.9 ps
+dev13_slice_eco,flc_slice_eco,signoff,64.0,0.0,3.8,,0,2928.6,17847,release 1.3 development build; whole --record run; SIGNOFF PASS; 52 of 208 spares used
+dev13_top,flc_top,signoff,52.8,0.0,5.2,,0,7535.7,50520,release 1.3 development build; whole --record run; SIGNOFF PASS; 897 hold buffers; SLVT 3.3%
+dev13_top_eco,flc_top_eco,signoff,52.8,0.0,4.9,,0,7535.7,50520,release 1.3 development build; whole --record run; SIGNOFF FAIL on crossings alone (old spare names); --only crossings passes at 833de9a
