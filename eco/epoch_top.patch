@@ -204,17 +204,7 @@
    logic        addressed;
    logic        control_write;
    logic [31:0] read_value;
-@@ -68,16 +85,56 @@
-   end
- 
-   // handshakes with the core
-+  // no synchronizer from the core takes the ring reset, so that STATUS and EPOCH are right in the first cycle
-+  // in which the node takes a flit
-   flc_sync #(.WIDTH(3)) u_core_sync (
-     .clk      (ring_clk),
--    .rst_n    (reset_n),
-+    .rst_n    (1'b1),
-     .async_in ({core_ready, snapshot_ack, flush_ack}),
+@@ -77,9 +94,47 @@
      .sync_out ({core_ready_sync, snapshot_ack_sync, flush_ack_sync})
    );
  
@@ -262,7 +252,7 @@
  
    assign addressed = in_valid & ~in_resp & (in_node == node_id);
    assign control_write = addressed & in_write & (in_addr == ADDRESS_CTRL) & core_ready_sync;
-@@ -100,6 +157,31 @@
+@@ -102,6 +157,31 @@
      end
    end
  
@@ -294,7 +284,7 @@
    always_ff @(posedge ring_clk) begin
      if (!reset_n) begin
        scratch <= 32'd0;
-@@ -126,8 +208,9 @@
+@@ -128,8 +208,9 @@
    always_comb begin
      case (in_addr)
        ADDRESS_ID:      read_value = ID_VALUE;

@@ -117,14 +117,16 @@ module flc_ingress (
   assign head_slice0 = 8'd1 << slot_slice0[read_pointer];
   assign head_slice1 = 8'd1 << slot_slice1[read_pointer];
 
-  // dispatch queue credits
+  // dispatch queue credits, one for each of the three entries of a queue
+  // a credit is out from the advance into the lane registers until the slice takes the request, so a pair for one
+  // slice can advance every second cycle while the slice takes one request a cycle
   // slice_pop comes from across the band, so it enters the credit check last
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       need_one[s] = slot_need_one[read_pointer][s];
       need_two[s] = slot_need_two[read_pointer][s];
-      clear_hold[s] = (~need_one[s] | (credit[s] != 2'd0)) & (~need_two[s] | (credit[s] == 2'd2));
-      clear_pop[s] = ~need_two[s] | (credit[s] == 2'd1) | (credit[s] == 2'd2);
+      clear_hold[s] = (~need_one[s] | (credit[s] != 2'd0)) & (~need_two[s] | credit[s][1]);
+      clear_pop[s] = ~need_two[s] | (credit[s] != 2'd0);
       slice_clear[s] = clear_hold[s] | (slice_pop[s] & clear_pop[s]);
     end
   end
@@ -142,7 +144,7 @@ module flc_ingress (
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
       if (!reset_n) begin
-        credit[s] <= 2'd2;
+        credit[s] <= 2'd3;
       end else begin
         credit[s] <= advance ? credit_taken[s] : credit_hold[s];
       end

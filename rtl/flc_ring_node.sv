@@ -68,9 +68,11 @@ module flc_ring_node (
   end
 
   // handshakes with the core
+  // no synchronizer from the core takes the ring reset, so that the node's registers show the core as it is from
+  // the first flit that the node takes after a ring reset
   flc_sync #(.WIDTH(3)) u_core_sync (
     .clk      (ring_clk),
-    .rst_n    (reset_n),
+    .rst_n    (1'b1),
     .async_in ({core_ready, snapshot_ack, flush_ack}),
     .sync_out ({core_ready_sync, snapshot_ack_sync, flush_ack_sync})
   );

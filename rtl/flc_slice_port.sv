@@ -57,11 +57,12 @@ module flc_slice_port (
   logic         linger_q;
   logic         unit_enable;
   logic         unit_clk;
-  logic         write_pointer;
-  logic         read_pointer;
+  logic [1:0]   write_pointer;
+  logic [1:0]   second_pointer;
+  logic [1:0]   read_pointer;
   logic [1:0]   fill;
-  logic [103:0] entry_key [2];
-  logic [5:0]   entry_tag [2];
+  logic [103:0] entry_key [3];
+  logic [5:0]   entry_tag [3];
   logic [103:0] first_key;
   logic [5:0]   first_tag;
   logic         single_write;
@@ -112,10 +113,16 @@ module flc_slice_port (
     .gated_clk   (unit_clk)
   );
 
-  // dispatch queue
+  // dispatch queue, three entries in a ring, so that the ingress's three credits cover the cycle in the lane
+  // registers as well
+  function automatic logic [1:0] next_entry(input logic [1:0] entry);
+    next_entry = (entry == 2'd2) ? 2'd0 : entry + 2'd1;
+  endfunction
+
   assign single_write = lane_write[0] ^ lane_write[1];
   assign first_key = lane_write[0] ? lane_key0 : lane_key1;
   assign first_tag = lane_write[0] ? lane_tag0 : lane_tag1;
+  assign second_pointer = next_entry(write_pointer);
 
   always_ff @(posedge unit_clk) begin
     if (lane_write != 2'b00) begin
@@ -123,8 +130,8 @@ module flc_slice_port (
       entry_tag[write_pointer] <= first_tag;
     end
     if (lane_write == 2'b11) begin
-      entry_key[~write_pointer] <= lane_key1;
-      entry_tag[~write_pointer] <= lane_tag1;
+      entry_key[second_pointer] <= lane_key1;
+      entry_tag[second_pointer] <= lane_tag1;
     end
   end
 
@@ -135,12 +142,18 @@ module flc_slice_port (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
       fill <= 2'd0;
     end else begin
-      write_pointer <= write_pointer ^ single_write;
-      read_pointer <= read_pointer ^ pop;
+      if (lane_write == 2'b11) begin
+        write_pointer <= next_entry(second_pointer);
+      end else if (single_write) begin
+        write_pointer <= second_pointer;
+      end
+      if (pop) begin
+        read_pointer <= next_entry(read_pointer);
+      end
       fill <= fill + {1'b0, lane_write[0]} + {1'b0, lane_write[1]} - {1'b0, pop};
     end
   end
