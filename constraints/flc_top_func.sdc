@@ -54,10 +54,10 @@ set_output_delay {*}$ring -max [expr {0.45 * $ring_period}] $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
 # test ports, south edge
-# chains 70 and 71 hold ring_clk registers, the others clk registers
+# chain 71 holds the ring_clk registers, the others clk registers
 set core_scan_in [list scan_en]
 set core_scan_out {}
-for {set chain 0} {$chain < 70} {incr chain} {
+for {set chain 0} {$chain < 71} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -65,10 +65,10 @@ set_input_delay {*}$core -max [expr {0.4 * $core_period}] [get_ports $core_scan_
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core -max [expr {0.4 * $core_period}] [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$ring -max [expr {0.4 * $ring_period}] [get_ports {scan_in[70] scan_in[71]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[70] scan_in[71]}]
-set_output_delay {*}$ring -max [expr {0.4 * $ring_period}] [get_ports {scan_out[70] scan_out[71]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[70] scan_out[71]}]
+set_input_delay {*}$ring -max [expr {0.4 * $ring_period}] [get_ports {scan_in[71]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[71]}]
+set_output_delay {*}$ring -max [expr {0.4 * $ring_period}] [get_ports {scan_out[71]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[71]}]
 
 # resets
 # both resets assert asynchronously and reach only their synchronizers and the ready gating behind them,

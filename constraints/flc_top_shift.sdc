@@ -45,11 +45,11 @@ set_output_delay {*}$ring -max $budget $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
 # scan enable and chains, south edge
-# chains 70 and 71 hold ring_clk registers, the others clk registers
+# chain 71 holds the ring_clk registers, the others clk registers
 # scan_en reaches the registers of both clocks, so it is launched on each and timed within that clock
 set core_scan_in [list scan_en]
 set core_scan_out {}
-for {set chain 0} {$chain < 70} {incr chain} {
+for {set chain 0} {$chain < 71} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -57,10 +57,10 @@ set_input_delay {*}$core -max $budget [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core -max $budget [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$ring -max $budget [get_ports {scan_in[70] scan_in[71]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[70] scan_in[71]}]
-set_output_delay {*}$ring -max $budget [get_ports {scan_out[70] scan_out[71]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[70] scan_out[71]}]
+set_input_delay {*}$ring -max $budget [get_ports {scan_in[71]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[71]}]
+set_output_delay {*}$ring -max $budget [get_ports {scan_out[71]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[71]}]
 set_input_delay {*}$ring -max $budget -add_delay [get_ports scan_en]
 set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
 

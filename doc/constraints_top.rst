@@ -35,8 +35,8 @@ Ports                          Edge   Clock         Input (max)  Output (max)  D
 ``eng_*``                      east   ``clk``       500          500           engine across the pipeline
 ``ring_in_*``, ``ring_out_*``  north  ``ring_clk``  9,000        9,000         45% of 20,000
 ``ring_node_id``               north  ``ring_clk``  9,000                      timed as a ring input
-``scan_en``, chains 0 to 69    south  ``clk``       377          377           40% of 943
-chains 70 and 71               south  ``ring_clk``  8,000        8,000         40% of 20,000
+``scan_en``, chains 0 to 70    south  ``clk``       377          377           40% of 943
+chain 71                       south  ``ring_clk``  8,000        8,000         40% of 20,000
 =============================  =====  ============  ===========  ============  =============================
 
 ``ring_node_id`` is a strap that does not change while the ring runs.

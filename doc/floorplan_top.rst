@@ -100,12 +100,13 @@ The clock domain of a flop is found by tracing its clock pin back through buffer
 Chains         Clock         Flops                   Ports
 =============  ============  ======================  ==============================================
 0 to 55        ``clk``       inside the slices       the slice pins ``scan_in`` and ``scan_out``
-56 to 69       ``clk``       8,704 (618 to 622)      ``scan_in[69:56]``, ``scan_out[69:56]``
-70 and 71      ``ring_clk``  135 (68 and 67)         ``scan_in[71:70]``, ``scan_out[71:70]``
+56 to 70       ``clk``       9,600 (640 each)        ``scan_in[70:56]``, ``scan_out[70:56]``
+71             ``ring_clk``  135                     ``scan_in[71]``, ``scan_out[71]``
 =============  ============  ======================  ==============================================
 
 The slices' chains need only the top's wiring from the ports to the slice pins, which the RTL already holds.
-The top has 8,704 flops in the ``clk`` domain, about 4% more than the 8,400 that 14 chains of 600 would take, so its chains hold up to 622 flops and the flow stops at 640.
+The top has 9,600 flops in the ``clk`` domain, of which 896 are the third entries and wider pointers of the eight dispatch queues.
+The 72 scan ports are fixed, so the ``ring_clk`` flops share one chain and the ``clk`` flops take fifteen, which gives 640 a chain, about 7% over 600, and the flow stops above 640.
 
 Pins
 ----

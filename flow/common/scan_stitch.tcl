@@ -54,7 +54,7 @@ proc scan_clock_gate {iterm} {
 }
 
 # chains and their clocks
-# SCAN_CHAINS names a clock port and a range of chain numbers for each domain (clk:56-69 ring_clk:70-71);
+# SCAN_CHAINS names a clock port and a range of chain numbers for each domain (clk:56-70 ring_clk:71-71);
 # without it every scan_in port starts a chain and the flops of all clocks share them
 set groups {}
 if {[info exists ::env(SCAN_CHAINS)] && $::env(SCAN_CHAINS) ne ""} {

@@ -50,7 +50,7 @@ export MAX_ROUTING_LAYER = M7
 # placement, with the top's own chains stitched after the first global placement
 # the slices' chains 0 to 55 are wired through their scan pins already
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLC_ROOT)/flow/common/scan_stitch.tcl
-export SCAN_CHAINS = clk:56-69 ring_clk:70-71
+export SCAN_CHAINS = clk:56-70 ring_clk:71-71
 # spare cells beside the sites of the spare plan, once the cells have their places
 export POST_GLOBAL_PLACE_TCL = $(FLC_ROOT)/flow/common/spares.tcl
 export SPARE_PLAN = $(FLC_TOP_FLOW)/spares.tcl
