@@ -19,7 +19,7 @@ bound-checks-fault:
 		name=$${fault%%:*}; rest=$${fault#*:}; test=$${rest%%:*}; check=$${rest#*:}; copy=$(BOUND_FAULT)/$$name; \
 		rm -rf $$copy && mkdir -p $$copy && cp -r rtl tb $$copy/ || exit 1; \
 		patch -s -d $$copy -p1 < tests/cases/$$name.patch || exit 1; \
-		if $(MAKE) --no-print-directory sim SIM_DIR=$$copy/sim SIM_TESTS=$$test \
+		if $(MAKE) --no-print-directory sim SIM_DIR=$$copy/sim SIM_TESTS=$$test SIM_DIRECTED_TESTS= \
 			SIM_RTL="$$(echo $$copy/rtl/*.sv)" SIM_MODELS="$$(echo $$copy/tb/models/*.sv)" \
 			SIM_BENCH="$(addprefix $$copy/,$(SIM_BENCH))" > $$copy/run.log 2>&1; then \
 			echo "FAIL $$name: the bench passed the faulty copy"; status=1; \

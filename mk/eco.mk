@@ -16,7 +16,7 @@ $(ECO_SRC)/applied: $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv) $(ECO_PATCHES)
 	sha256sum $(ECO_PATCHES) > $@
 
 # the bench on the ECO revision's RTL, with its own build folder, as the sign-off command runs it: twelve runs,
-# in which the epoch cases follow the base test of their subject
+# in which the epoch cases follow the base test of their subject, and then the directed runs
 ECO_SIM_TESTS = workload miss_park,epoch_inflight pmt_full,epoch_basic stash_load flush,epoch_flush \
 	backpressure,epoch_reuse reset_core,epoch_ignored reset_ring,epoch_ring_reset reset_both,epoch_reset \
 	registers flow_burst capacity,epoch_stash
@@ -162,7 +162,7 @@ eco-check-fault: $(ECO_SRC)/applied
 	rm -rf $(ECO_CHECK_FAULT) && mkdir -p $(ECO_CHECK_FAULT)
 	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_CHECK_FAULT)/
 	patch -s -d $(ECO_CHECK_FAULT) -p1 < tests/cases/epoch_victim_any_epoch.patch
-	@if $(MAKE) --no-print-directory sim SIM_DIR=$(ECO_CHECK_FAULT)/sim SIM_TESTS=epoch_stash \
+	@if $(MAKE) --no-print-directory sim SIM_DIR=$(ECO_CHECK_FAULT)/sim SIM_TESTS=epoch_stash SIM_DIRECTED_TESTS= \
 		SIM_RTL="$$(echo $(ECO_CHECK_FAULT)/rtl/*.sv)" SIM_MODELS="$$(echo $(ECO_CHECK_FAULT)/tb/models/*.sv)" \
 		SIM_BENCH="$(addprefix $(ECO_CHECK_FAULT)/,$(SIM_BENCH)) $(ECO_CHECK_FAULT)/tb/flc_tb_epoch_checks.sv" \
 		> $(ECO_CHECK_FAULT)/run.log 2>&1; then \

@@ -17,24 +17,41 @@ SIM_BENCH := tb/flc_tb_pkg.sv tb/flc_tb_engine.sv tb/flc_tb_ring.sv tb/flc_tb.sv
 
 .PHONY: sim sim-build
 
-sim-build: $(SIM_DIR)/obj/flc_tb
+# directed runs of a second bench, which reads the same files with flc_tb_directed in place of flc_tb
+SIM_DIRECTED_TESTS ?= same_slice ring_first_flit
+SIM_DIRECTED_BENCH = $(patsubst %/flc_tb.sv,%/flc_tb_directed.sv,$(SIM_BENCH))
+
+SIM_BINARIES = $(SIM_DIR)/obj/flc_tb $(if $(SIM_DIRECTED_TESTS),$(SIM_DIR)/directed/flc_tb_directed)
+SIM_RUNS = $(addprefix $(SIM_DIR)/obj/flc_tb:,$(SIM_TESTS)) \
+	$(addprefix $(SIM_DIR)/directed/flc_tb_directed:,$(SIM_DIRECTED_TESTS))
+
+# $(1) top, $(2) sources, $(3) build folder, $(4) log
+define sim_build
+mkdir -p $(3)
+$(SIM_VERILATOR) --binary --timing --timescale 1ns/1ps \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+  --x-initial unique --x-assign unique \
+  --build-jobs $(THREADS) --top-module $(1) \
+  --Mdir $(3) -o $(1) \
+  $(2) > $(4) 2>&1 \
+  || { grep -m 5 '%Error' $(4); exit 1; }
+endef
+
+sim-build: $(SIM_BINARIES)
 
 $(SIM_DIR)/obj/flc_tb: $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
-	mkdir -p $(SIM_DIR)
-	$(SIM_VERILATOR) --binary --timing --timescale 1ns/1ps \
-	  -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-	  --x-initial unique --x-assign unique \
-	  --build-jobs $(THREADS) --top-module flc_tb \
-	  --Mdir $(SIM_DIR)/obj -o flc_tb \
-	  $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) > $(SIM_DIR)/build.log 2>&1 \
-	  || { grep -m 5 '%Error' $(SIM_DIR)/build.log; exit 1; }
+	$(call sim_build,flc_tb,$(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH),$(SIM_DIR)/obj,$(SIM_DIR)/build.log)
+
+$(SIM_DIR)/directed/flc_tb_directed: $(SIM_MODELS) $(SIM_RTL) $(SIM_DIRECTED_BENCH)
+	$(call sim_build,flc_tb_directed,$(SIM_MODELS) $(SIM_RTL) $(SIM_DIRECTED_BENCH),$(SIM_DIR)/directed,$(SIM_DIR)/build_directed.log)
 
 # a run passes when its last line before the simulator's own report is BENCH PASS
-sim: $(SIM_DIR)/obj/flc_tb
+sim: $(SIM_BINARIES)
 	@status=0; \
-	for test in $(SIM_TESTS); do \
+	for run in $(SIM_RUNS); do \
+	  bench=$${run%%:*}; test=$${run#*:}; \
 	  log=$(SIM_DIR)/$$test.log; \
-	  $(SIM_DIR)/obj/flc_tb +verilator+seed+$(SIM_SEED) +verilator+rand+reset+$(SIM_START) \
+	  $$bench +verilator+seed+$(SIM_SEED) +verilator+rand+reset+$(SIM_START) \
 	    +test=$$test +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
