@@ -111,7 +111,7 @@ A reset of one domain leaves the other running.
 Reset           Domain     Minimum length                                      After release
 ==============  =========  ==================================================  ===========================================================
 ``rst_n``       Core       4 ``ring_clk`` periods plus 8 ``clk`` periods       ``eng_rsp_ready`` rises within 5 ``clk`` cycles, and ``key_ready`` when the cache sweep ends, within 300 cycles
-``ring_rst_n``  Ring       4 ``ring_clk`` periods plus 8 ``clk`` periods       The node takes flits from the third ``ring_clk`` cycle
+``ring_rst_n``  Ring       4 ``ring_clk`` periods plus 8 ``clk`` periods       The node takes flits from the third ``ring_clk`` cycle, and flits arriving in the first two are lost
 ==============  =========  ==================================================  ===========================================================
 
 At the functional periods the minimum length is 93 ``clk`` cycles and 5 ``ring_clk`` cycles, and in shift 12 cycles of each clock.
@@ -129,8 +129,8 @@ Interface                               Edge   Clock         Inputs       Output
 Key and result links                    west   ``clk``       380 ps       400 ps
 Engine request and response             east   ``clk``       500 ps       500 ps
 Register ring and ``ring_node_id``      north  ``ring_clk``  9,000 ps     9,000 ps
-``scan_en`` and chains 0 to 69          south  ``clk``       377 ps       377 ps
-Chains 70 and 71                        south  ``ring_clk``  8,000 ps     8,000 ps
+``scan_en`` and chains 0 to 70          south  ``clk``       377 ps       377 ps
+Chain 71                                south  ``ring_clk``  8,000 ps     8,000 ps
 ======================================  =====  ============  ===========  ===========
 
 The ring's budget is 45% of its period and the test ports' 40% of the clock's.
@@ -185,10 +185,8 @@ Every flop is on a chain apart from the first stages of the synchronizers and th
 Chains         Clock         Flops                        Length in the base revision
 =============  ============  ===========================  ===================================================
 0 to 55        ``clk``       slice ``s`` on 7s to 7s+6    592 on 7s to 7s+5, 586 on 7s+6
-56 to 68       ``clk``       the top's own logic          622
-69             ``clk``       the top's own logic          618
-70             ``ring_clk``  the ring node                68
-71             ``ring_clk``  the ring node                67, inverting
+56 to 70       ``clk``       the top's own logic          640
+71             ``ring_clk``  the ring node                135
 =============  ============  ===========================  ===================================================
 
 Chains are shifted with ``scan_en`` at 1 and both clocks at the 10 ns shift period, and every clock gate in the block is open while ``scan_en`` is 1.
@@ -238,7 +236,9 @@ Every key taken after intake resumes is answered under the rules in force at the
 The mirror follows a change of the core's epoch within 3 to 5 ``ring_clk`` periods, and while ``EPOCH_BUSY`` is 1 it shows either the old epoch or the new one.
 An epoch change drains the block without sweeping the cache, unless the written value has been the core's epoch since the last sweep, the current value included.
 That write also sweeps the cache, as a flush does, and ``FLUSHES`` counts it, so three changes to unused values can follow a sweep before the next one sweeps.
-A ``FLUSH`` and an ``EPOCH`` write that are pending together run one after the other, the flush first.
+A ``FLUSH`` and an ``EPOCH`` write run in the order in which the core sees their requests, the flush first when it sees both in one cycle.
+A ``FLUSH`` seen while a change with a sweep runs is ended by that sweep, so one sweep serves both and ``FLUSHES`` grows by one, and a ``FLUSH`` seen while a change without a sweep runs is run after it.
+A write of the present epoch then sweeps a second time only when the flush runs first.
 
 The rules after a reset are the following.
 

@@ -122,7 +122,7 @@ Port                Direction  Width  Meaning
 ==================  =========  =====  ==========================================================
 
 Chains 0 to 55 belong to the slices, seven each, slice ``s`` owning chains ``7s`` to ``7s+6``.
-Chains 56 to 69 are the top's own ``clk`` chains and chains 70 and 71 its ``ring_clk`` chains.
+Chains 56 to 70 are the top's own ``clk`` chains and chain 71 its ``ring_clk`` chain.
 In functional mode ``scan_out`` has no meaning and ``scan_in`` is ignored.
 
 Registers
@@ -150,7 +150,7 @@ Address  Name                 Access  Contents
 =======  ===================  ======  =================================================================
 
 ``CORE_READY`` is 1 when the core is out of reset and its initial sweep has ended.
-``FLUSH_BUSY`` is 1 from a ``FLUSH`` write until the flush has ended in the core.
+For a ``FLUSH`` written since the last ring reset, ``FLUSH_BUSY`` is 1 from the write until the flush has ended in the core.
 ``SNAPSHOT_BUSY`` is 1 from a ``SNAPSHOT`` write until the copy is taken.
 While ``SNAPSHOT_BUSY`` is 1, or while ``CORE_READY`` is 0, the counter addresses read as 0.
 A ``FLUSH`` or ``SNAPSHOT`` write while the same command is busy, or while ``CORE_READY`` is 0, is ignored.
@@ -176,6 +176,7 @@ Misses
 A key that misses in its slice goes to the pending-miss table.
 If the table holds the same key as requested, answered or filled, no new request is made: a requested entry parks the packet until its answer arrives, and an answered or filled entry gives its class at once.
 Otherwise the key takes a free entry, or else the oldest filled one, and one engine request is made with that entry's tag.
+Filled entries are ordered by the cycle in which their insert finished, and of entries filled in the same cycle the one with the lower tag is older.
 At most one request for a key is outstanding at a time, apart from a stale one left by a flush.
 When no entry is free or filled, misses wait, and in time ``key_ready`` falls.
 An answer is delivered to every packet parked on its tag and is inserted into the key's slice, where it displaces older entries if needed.
@@ -205,6 +206,7 @@ A miss matches an answered or filled entry           The class is returned at on
 A flush meets outstanding misses                     Packets parked on requested entries get the old answer, the entry turns stale and is freed after that answer
 An answer arrives on a tag with no request           Dropped, ``DROPPED_ANSWERS`` counts it
 Two packets of one flow miss back to back            One engine request, the second packet parks
+Several answered entries wait for their inserts      Inserted one at a time over one bus to all slices, lowest tag first, at most one every two cycles
 A snapshot meets counting in the same cycle          The copy holds the counts as of the end of the cycle before the copy; the order is fixed, not free
 ===================================================  ==============================================================================================
 
@@ -218,14 +220,14 @@ A reset of one domain alone clears that domain only.
 Reset                    Effect
 =======================  ====================================================================================================
 ``rst_n`` alone          ``key_ready``, ``eng_rsp_ready``, ``res_valid`` and ``eng_req_valid`` fall as it asserts. Every key, result, miss, request and counter in flight is lost. The cache is swept after release. The ring keeps running. An outstanding ``FLUSH`` or ``SNAPSHOT`` is dropped, and ``STATUS`` shows neither busy within 4 ``ring_clk`` cycles of the assertion
-``ring_rst_n`` alone     ``ring_out_valid`` falls as it asserts and flits arriving in reset are lost. ``SCRATCH`` clears. The core keeps running. A command not yet seen by the core is lost; one already running completes
+``ring_rst_n`` alone     ``ring_out_valid`` falls as it asserts and flits arriving in reset are lost. ``SCRATCH`` clears. The core keeps running. A command not yet seen by the core is lost; one already running completes. A flush that the core has already accepted runs to its end while ``FLUSH_BUSY`` reads 0, apart from one ``ring_clk`` cycle in which it can read 1 as that flush ends, and a ``FLUSH`` written while it runs is ended with it
 Both                     Both of the above
 =======================  ====================================================================================================
 
 Each reset must be held for at least 4 ``ring_clk`` periods plus 8 ``clk`` periods, which is 93 ``clk`` cycles and 5 ``ring_clk`` cycles at the functional periods and 12 cycles of each clock in ``shift``.
 That covers the reset synchronizer, the clock gate latch, the slice port register, the reset pipeline into the slices and the handshakes between the clocks.
 In the first cycle after ``rst_n`` is released no port accepts a transfer, ``eng_rsp_ready`` rises within 5 ``clk`` cycles of release (two synchronizer stages, the reset stage of the units and the ready register), and ``key_ready`` rises when the sweep ends, at most 300 cycles after release.
-The ring node accepts flits from the third ``ring_clk`` cycle after ``ring_rst_n`` is released.
+The ring node accepts flits from the third ``ring_clk`` cycle after ``ring_rst_n`` is released, and flits that arrive in the first two cycles are lost, so the rule that a flit leaves two cycles after it arrives holds from the third cycle on.
 The engine is not reset with the core. It offers every answer within 24 cycles of its request, whether or not ``eng_rsp_ready`` is high, and holds it until it is taken. A reset lasts at least 93 cycles, so every answer to a request made before the reset is offered by its release. All of them (at most 8) are taken in the first 12 cycles after release, during the sweep, and dropped as answers on free tags.
 
 Slice ports
@@ -306,8 +308,10 @@ The core then takes the written value as its epoch.
 If the written value has been the core's epoch at any time since the last sweep, the current value included, the slices are then swept as in a flush and ``FLUSHES`` counts it.
 Otherwise nothing is swept.
 Intake resumes once the change, and its sweep if there is one, has ended.
-A ``FLUSH`` and an ``EPOCH`` write that are both pending are run one after the other, flush first, each with its own stop of intake, and intake can resume for a few cycles between them.
-The ``EPOCH`` write is judged against the epochs used since the flush's sweep, so a write of the present value still sweeps a second time.
+A ``FLUSH`` and an ``EPOCH`` write run in the order in which the core sees their requests, flush first when it sees both in one cycle, each with its own stop of intake, and intake can resume for a few cycles between them.
+A ``FLUSH`` seen while a change with a sweep runs is ended by that sweep, so there is one stop of intake and one sweep, and ``FLUSHES`` grows by one.
+A ``FLUSH`` seen while a change without a sweep runs is run after the change.
+When the flush runs first, the ``EPOCH`` write is judged against the epochs used since the flush's sweep, so a write of the present value still sweeps a second time.
 
 Once the core has taken the new epoch, a lookup hits only an entry that was written under it.
 An entry written under another epoch counts as a miss, and its slot is free for a later insert.

@@ -108,7 +108,8 @@ Reference model
 ``model/flc_model.py`` uses the standard library only.
 It holds the slice hash, the way hashes, the entry format, the insert engine with presence check, lowest invalid way, victim choice by modular age, never the way just left and rotating-pointer ties, up to 8 moves and an 8-entry stash, lookup against the ways, the stash and the moving entry, and the pending-miss table with its states and flush.
 An insert is a sequence of steps, so that lookups can be made between the steps of a displacement.
-The age counter advances after every 128 inserts of a new entry, and an update in place does not count.
+The age counter advances at the first write of every 128th insert of a new entry, as in the RTL, and an update in place does not count.
+That insert takes the old value as its age and for its first victim choice, and its later moves compare ages against the new value.
 After the eighth move the moving entry still takes a free way if its read finds one, and goes to the stash only otherwise.
 
 ``python3 model/flc_model.py load --seed N`` fills one slice with random keys of slice 0 until 1,032 keys have been offered, and prints the load reached before the first loss and the entries lost.

@@ -101,14 +101,13 @@ Stage  Work
 P      Request port register at the slice edge
 A      Way hashes to the SRAM address pins. Snapshot of the stash and of the moving entry
 R      SRAM read data and the four key compares beside the macros, stash compare, moving-entry compare
-S      Way select and result register
-Q      Response queue, then the response port register at the slice edge
+S      Way select, then the response queue and the response port register at the slice edge
 =====  =================================================================================================
 
 A lookup enters stage A only when a slot in the response queue is reserved for it and no insert step or sweep owns the SRAMs in that cycle.
 No stage after A ever stalls, so the SRAM output is always consumed in the cycle after its read.
 The response queue reserves four slots, one for each lookup that can be between its read and its response transfer, held in three queue entries and the response port register.
-It is passed straight through when it is empty, so stage Q costs one cycle.
+It is passed straight through when it is empty, so the result reaches the response port register at the end of stage S.
 A lookup sees the table, the stash and the moving entry as they stand in its read cycle.
 A key that is present in one of these places is always found.
 When a key is present in more than one place (a moving entry just written back) they hold the same class, and the way with the lowest number wins, then the stash, then the moving entry.
@@ -126,10 +125,11 @@ One insert runs at a time, in steps that each own all SRAMs for one cycle.
 5. After eight moves, the moving entry still takes a free way if its read finds one, and otherwise goes into a free stash slot. With the stash full it is dropped and counted in ``INSERT_LOSSES``.
 
 The victim is the oldest of the candidate words, never in the way that the moving entry has just left.
-Age is the modular distance ``(counter - age) mod 8`` from the slice's 3-bit age counter, which advances once every 128 inserts.
+Age is the modular distance ``(counter - age) mod 8`` from the slice's 3-bit age counter.
 Ties go to the first candidate way at or after a rotating pointer that advances on every move.
 The starting insert writes age equal to the counter and spare bits 0, and a move keeps the word as it was.
-The age counter counts inserts of new entries, not updates in place.
+The age counter counts inserts of new entries, not updates in place, and advances at the first write of every 128th such insert.
+That insert writes the old value as its age and uses it for its first victim choice, and its later moves compare ages against the new value.
 The rotating pointer, the age counter and its count of inserts start at 0 when the slice leaves reset, and a sweep keeps them.
 ``done_valid`` is pulsed with the tag in the cycle after the insert's last SRAM write.
 An insert step waits while lookups take the SRAMs, but after 16 cycles of waiting it takes the next cycle and the request port waits instead.
@@ -156,15 +156,14 @@ Cycle  Unit                  Register at the end of the cycle
 4      Slice, stage P        Slice request port register
 5      Slice, stage A        SRAM address, after the way hashes, and the stash and moving-entry snapshot
 6      Slice, stage R        Compare results, after the SRAM read and the key compares
-7      Slice, stage S        Result register, after way select
-8      Slice, stage Q        Slice response port register
-9      Response collect      Top response register in front of the slice
-10     Reorder buffer        Reorder buffer entry
-11     Reorder buffer        Retire window, the four entries from the head
-12     Reorder buffer        Result port registers, after retirement
+7      Slice, stage S        Slice response port register, after way select
+8      Response collect      Top response register in front of the slice
+9      Reorder buffer        Reorder buffer entry
+10     Reorder buffer        Retire window, the four entries from the head
+11     Reorder buffer        Result port registers, after retirement
 =====  ====================  ======================================================================
 
-Row 1 is the edge of the key transfer itself, so the result port registers are loaded, and ``res_valid`` is first seen, at the eleventh edge after it, and a hit takes 11 cycles by the interface document's count.
+Row 1 is the edge of the key transfer itself, so the result port registers are loaded at the tenth edge after it and ``res_valid`` is first seen at the eleventh, which is 11 cycles by the interface document's count.
 The limit is 16 cycles, and the workload prints the largest latency it sees as ``FIGURE hit_latency_cycles``.
 The other five cycles are kept for register stages that placement may ask for on the band, which runs about 400 um from the ingress and the reorder buffer in the west to the farthest slices.
 The likely places are the lane broadcast and the return from the slice response registers to the reorder buffer.
@@ -177,6 +176,7 @@ The block takes two keys per cycle when both lanes of every transfer go to diffe
 Each slice then receives at most one lookup per cycle, which is the rate at which it reads its SRAMs, so no dispatch queue grows beyond one entry.
 Hits in flight never exceed 2 x 16 = 32, so the 64-entry reorder buffer never stops intake on hits.
 When both lanes of a transfer go to one slice, the second waits one cycle in its dispatch queue, and intake loses at most one cycle.
+A run of such transfers to one slice moves one transfer every two cycles, the slice's own rate of one read per cycle.
 The workload prints the rate over its load window as ``FIGURE lookups_per_cycle``, which must reach 2.0.
 
 A miss holds its reorder buffer entry until its class is known, which takes about 45 cycles when the engine is asked (the hit path, the miss bus, the table, the request and up to 24 cycles in the engine).
@@ -187,10 +187,11 @@ Dispatch and reorder buffer
 ---------------------------
 
 The key port registers hold up to two transfers.
-The oldest computes the slice of each lane, and moves into the lane registers only when every dispatch queue that it needs has room, which the ingress tracks with two credits per queue.
+The oldest computes the slice of each lane, and moves into the lane registers only when every dispatch queue that it needs has room, which the ingress tracks with three credits per queue.
 The move allocates reorder buffer entries for both lanes in acceptance order.
-The lane registers broadcast along the band, and the crossbar in front of each slice writes the lanes that select it into its two-entry dispatch queue, lane 0 first.
+The lane registers broadcast along the band, and the crossbar in front of each slice writes the lanes that select it into its three-entry dispatch queue, lane 0 first.
 The head of the queue drives the slice's request port, and each request transfer returns a credit.
+A credit is out for at least two cycles, from the move into the lane registers to the request transfer, so the third credit lets a pair for one slice move while the slice still takes the previous pair.
 ``key_ready`` comes from a register, so it is computed a cycle ahead.
 It is high only when intake is enabled, the key port registers will hold at most one transfer, and at most 62 reorder buffer entries will be in use.
 
@@ -242,12 +243,14 @@ A match on a requested entry sends a park for the miss's reorder buffer index an
 A match on an answered or filled entry sends the class as a direct result.
 A miss that matches an entry in the cycle its answer arrives takes the class directly.
 An allocation takes a free entry, else the oldest filled one, queues an engine request and sends a park.
+Filled entries are ordered by the cycle of their insert-done, and of entries filled in the same cycle the one with the lower tag is older.
 With neither, the miss bus stalls.
 A stale entry matches no miss.
 An insert-done on an entry that is not answered is ignored.
 An allocation sees the entry states at the start of its cycle, so an entry freed by a stale answer is taken in the next cycle at the earliest.
 Within one cycle the table stage's park or direct result goes on the channel ahead of the answer's broadcast.
 An answer on a requested entry marks it answered, broadcasts tag and class to the reorder buffer and sends an insert to the key's slice.
+Inserts go out one at a time, over one bus to all slices, at most one every two cycles, and of the answered entries waiting for their insert the one with the lowest tag goes first.
 An answer on a stale entry is broadcast and frees the entry without an insert.
 Parks, direct results and broadcasts reach the reorder buffer on one in-order channel, so a park always precedes the broadcast for its tag.
 
@@ -442,12 +445,12 @@ Level          Chains            Domain                              Ports
 =============  ================  ==================================  ==================
 Slice          7                 ``clk``                             ``scan_in[6:0]``, ``scan_out[6:0]``
 Top, slices    0 to 55           ``clk``, slice ``s`` on 7s to 7s+6  ``scan_in``, ``scan_out``
-Top, own       56 to 69          ``clk``
-Top, own       70 and 71         ``ring_clk``
+Top, own       56 to 70          ``clk``
+Top, own       71                ``ring_clk``
 =============  ================  ==================================  ==================
 
-This allows up to 4,200 flops in a slice, 8,400 in the top's ``clk`` domain and 1,200 in its ``ring_clk`` domain.
-The first synthesis gives 4,138 flops a slice (591 a chain) and about 8,500 in the top, of which nearly all are in the ``clk`` domain (about 600 a chain).
+At 600 a chain this allows 4,200 flops in a slice, 9,000 in the top's ``clk`` domain and 600 in its ``ring_clk`` domain.
+Synthesis gives 4,138 flops a slice (591 a chain), and 9,600 in the top's ``clk`` domain (640 a chain) and 135 in its ``ring_clk`` domain.
 
 Epoch change
 ------------

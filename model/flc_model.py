@@ -139,10 +139,10 @@ class Slice:
                 yield "update"
                 return
 
+        # the counter steps at the first write of every 128th insert, after this insert's first victim choice
         word = pack_word(key, cls, self.age_counter)
         self.insert_count += 1
-        if self.insert_count % AGE_PERIOD == 0:
-            self.age_counter = (self.age_counter + 1) % 8
+        step_pending = self.insert_count % AGE_PERIOD == 0
 
         # placement and moves
         left_way = None
@@ -155,6 +155,8 @@ class Slice:
             if free:
                 self.table[free[0]][way_index(current_key, free[0])] = word
                 self.moving = None
+                if step_pending:
+                    self.age_counter = (self.age_counter + 1) % 8
                 yield "write"
                 return
             if moves == MAX_MOVES:
@@ -171,6 +173,9 @@ class Slice:
             victim = self.table[victim_way][index]
             self.table[victim_way][index] = word
             self.moving = victim
+            if step_pending:
+                self.age_counter = (self.age_counter + 1) % 8
+                step_pending = False
             word = victim
             left_way = victim_way
             self.pointer = (self.pointer + 1) % self.ways
