@@ -187,6 +187,27 @@ Running
 It also reads the bound checks below.
 The sign-off command runs the same testbench on its own, without them.
 
+Directed runs
+-------------
+
+``tb/flc_tb_directed.sv`` is a second testbench around the same top, with the same engine model and ring driver, for two rules whose breach the twelve runs did not show.
+``make sim`` and ``make eco-sim`` run it after the twelve runs, with the bound checks, and the sign-off command does not run it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - What it drives and checks
+   * - ``same_slice``
+     - Warms 128 flows, 16 per slice, then holds ``key_valid`` at 2'b11 with ``res_ready`` high for 400 transfers whose lanes both go to slice 3, and for 400 more in which one transfer in eight has both lanes in one slice and the next sends lane 0 to that slice. Every result must be a hit with its flow's class, in order. Intake may lose one cycle for each transfer with both lanes in one slice, so the first to the last transfer may take at most 800 and 450 cycles (``FIGURE same_slice_pair_cycles``, ``mixed_pair_cycles``)
+   * - ``ring_first_flit``
+     - Caches 16 flows, leaves the core idle for 3,000 cycles and holds ``ring_rst_n`` for its minimum length. A ``FLUSH`` write in the third ``ring_clk`` cycle after the release must be taken, ``STATUS`` in the next flit must read 0x5, the flows must miss afterwards and ``FLUSHES`` must grow by exactly one. After two more ring resets, ``STATUS`` read in the first flit must read 0x4 and ``LOOKUPS`` the bench's own count
+
+Its ring driver sends foreign flits in a quarter of the ring cycles, so that the ports never stay quiet for 512 cycles.
+In a quiet spell the idle gate check below can judge the gate that opens for the first key at the same edge at which its own monitor sees that key, and then fails the run falsely, which a first version of this bench showed.
+The check is left as it is, and ``workload`` is the only run that reaches it.
+
 Bound checks
 ------------
 
@@ -194,7 +215,7 @@ Some rules of the interface and the specification can be seen only inside the bl
 ``tb/flc_slice_checks.sv`` and ``tb/flc_top_checks.sv`` check them from there, placed into the design with ``bind``.
 The sign-off command does not accept a testbench that reaches inside the design, and its design check fails with ``bench/inside`` on every ``bind``.
 The design files therefore do not list these two files, and neither the sign-off runs nor their mutants use them.
-``make sim`` and ``make eco-sim`` read both files, so the checks run in all twelve runs of both revisions.
+``make sim`` and ``make eco-sim`` read both files, so the checks run in every run of both revisions.
 Each check stops its run with ``$error`` at the first failure.
 
 ================  ===========================  ===================================================================================
