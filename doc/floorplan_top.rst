@@ -145,11 +145,14 @@ flush           the flush controller's acknowledge register     34 INV, 4 INVx2,
                                                                 2 OA21, 2 AOI211, 2 AO211, 2 AO21, 2 NOR3, 4 OR2,
                                                                 2 OR3, 4 BUFx2, 6 BUFx3, 2 BUFx5, 2 BUFx10, 26 SDFH
                                                                 and 2 DFFHQN on ``clk``
-slice 0..7      each slice port's flush request register        2 AND2, 2 INVx2, NAND2, NOR2, 2 BUFx3, 2 BUFx5          10 each
+slice 0..7      each slice port's flush request register        2 AND2, NAND2, NOR2, 2 BUFx3                            6 each
+epoch 0..7      each slice's ``ctl_spare[1:0]`` pins, 3 um off  2 INVx2, 2 BUFx10                                       4 each
+                the slice's edge
 ==============  ==============================================  ======================================================  =====
 
 The DFFHQN spares stay out of the chains, for first synchronizer stages.
-The sites by the slice ports carry the epoch and the flush gating to each slice across the band.
+The sites by the slice ports carry the flush gating to each slice across the band, and the sites by the pins drive the epoch into each slice.
+The slice port's registers spread over the slice's width, up to 90 um from the ``ctl_spare`` pins at the slice's west corner, and an inverter there could not drive that wire within the slice pin's slew limit.
 
 At release 1.2 the top holds 408 spare cells and 96 tie cells, 0.97% of its 51,944 cells, within the 2% allowed.
 They take 58.9 um2 of 7,642.2 um2 of cell area (0.77%) and 0.060 uW of 43.8 uW of cell leakage at TT (0.14%), and the band's cells stay at about 36% of its rows.

@@ -1,6 +1,6 @@
 # spare cells, placed after global placement beside the sites of the level's spare plan
 # SPARE_PLAN names a Tcl file that sets ::spare_sites, a list of sites, each {NAME ANCHORS KINDS}:
-#   ANCHORS  instance names, or pin:PORT, whose mean location is the site
+#   ANCHORS  instance names, pin:PORT, or pin:INSTANCE/PIN for a block's pin, whose mean location is the site
 #   KINDS    MASTER COUNT pairs; a flop's master carries its clock port, as SDFHx1@clk
 # Combinational spares and their tie cells are kept from the repairs (dont_touch), and every input is tied low
 # through a tie cell of the site, at most SPARE_TIE_FANOUT inputs a tie cell. Outputs are left open.
@@ -27,11 +27,36 @@ proc spare_find_inst {name} {
     return $inst
 }
 
+# a block's pin, moved 3 um off the block's edge into the rows
+proc spare_block_pin_point {name} {
+    set slash [string last / $name]
+    set inst [spare_find_inst [string range $name 0 [expr {$slash - 1}]]]
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} {
+        utl::error FLW 64 "spare plan: no pin $name"
+    }
+    set pin [$iterm getBBox]
+    set block [$inst getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set off [expr {3 * $::spare_dbu}]
+    set edges [list [list [expr {$x - [$block xMin]}] [expr {[$block xMin] - $off}] $y] \
+        [list [expr {[$block xMax] - $x}] [expr {[$block xMax] + $off}] $y] \
+        [list [expr {$y - [$block yMin]}] $x [expr {[$block yMin] - $off}]] \
+        [list [expr {[$block yMax] - $y}] $x [expr {[$block yMax] + $off}]]]
+    return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
+}
+
 proc spare_site_point {anchors} {
     set xs {}
     set ys {}
     foreach anchor $anchors {
-        if {[string match pin:* $anchor]} {
+        if {[string match pin:*/* $anchor]} {
+            lassign [spare_block_pin_point [string range $anchor 4 end]] x y
+            lappend xs $x
+            lappend ys $y
+            continue
+        } elseif {[string match pin:* $anchor]} {
             set port [$::spare_block findBTerm [string range $anchor 4 end]]
             if {$port eq "NULL"} {
                 utl::error FLW 61 "spare plan: no port [string range $anchor 4 end]"

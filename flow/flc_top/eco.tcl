@@ -339,9 +339,10 @@ for {set slice 0} {$slice < 8} {incr slice} {
     set_next_state $flop [gate eco_slice_flush_$slice AND2x2 $flop A [pin_net $flop D] B $no_pass]
 }
 
-# a net from the band's east end to every slice port: the sinks by each slice take a spare buffer of that slice's
-# site, fed from the driver or from the buffer of the nearest site that is nearer to the driver
-proc band_tree {net kind purpose} {
+# a net from the band's east end to every slice: the sinks by each of the given slices take a spare buffer of that
+# slice's site (slice_N by its port, epoch_N by its pins), fed from the driver or from the buffer of the nearest
+# site that is nearer to the driver
+proc band_tree {net kind purpose {sites slice} {slices {0 1 2 3 4 5 6 7}}} {
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} {
             lassign [[$term getInst] getLocation] dx dy
@@ -349,8 +350,8 @@ proc band_tree {net kind purpose} {
     }
     set groups {}
     set points {}
-    for {set slice 0} {$slice < 8} {incr slice} {
-        dict set points $slice [spare_site_point slice_$slice]
+    foreach slice $slices {
+        dict set points $slice [spare_site_point ${sites}_$slice]
     }
     foreach term [$net getITerms] {
         if {[$term isOutputSignal] || [$term getInst] eq "NULL"} continue
@@ -409,7 +410,10 @@ band_tree $no_pass_tree BUFx3 "no sweep pulse"
 
 # the epoch to every slice, in place of the tie cells on ctl_spare[1:0], which keep their places with their
 # outputs open
-# a trunk buffer by the register feeds an inverter at each slice's site, which drives the slice's pin
+# an inverter by each slice's pins drives them, and a trunk buffer by the register feeds the inverters through a
+# chain of strong buffers by the pins of the north slices, each of which also feeds the inverter of the slice
+# south of it; one net from the register to every inverter broke the slew limit, and a chain of BUFx5 through
+# every site missed setup at the west slices
 foreach bit {0 1} {
     set spare($bit) [gate eco_core_spare_$bit INVx2 $core.[dict get $anchors epoch,$bit] A $epoch($bit)]
     foreach term [$epoch($bit) getITerms] {
@@ -421,17 +425,11 @@ foreach bit {0 1} {
     set trunk [odb::dbNet_create $block eco_epoch_trunk_$bit]
     spare_connect $trunk_buffer A $epoch($bit)
     spare_connect $trunk_buffer Y $trunk
-    # the two westmost slices take a repeater at slice 1's site
-    lassign [spare_site_point slice_1] rx ry
-    set repeater [spare_take BUFx5 $rx $ry "epoch $bit west repeater"]
-    set west [odb::dbNet_create $block eco_epoch_west_$bit]
-    spare_connect $repeater A $trunk
-    spare_connect $repeater Y $west
     for {set slice 0} {$slice < 8} {incr slice} {
-        lassign [spare_site_point slice_$slice] x y
+        lassign [spare_site_point epoch_$slice] x y
         set inverter [spare_take INVx2 $x $y "epoch $bit to slice $slice"]
         set out [odb::dbNet_create $block eco_epoch_${bit}_slice_$slice]
-        spare_connect $inverter A [expr {$slice in {0 4} ? $west : $trunk}]
+        spare_connect $inverter A $trunk
         spare_connect $inverter Y $out
         set pin [[instance u_slice_$slice] findITerm "ctl_spare\[$bit\]"]
         set tie_net [$pin getNet]
@@ -441,6 +439,7 @@ foreach bit {0 1} {
         $pin connect $out
         lappend registers $pin
     }
+    band_tree $trunk BUFx10 "epoch $bit" epoch {0 1 2 3}
 }
 
 # the core's epoch and change level into the ring: two stages that the ring reset leaves running, then a sample
