@@ -136,8 +136,9 @@ module flc_slice_port (
   end
 
   assign req_valid = fill != 2'd0;
-  assign req_key = entry_key[read_pointer];
-  assign req_tag = entry_tag[read_pointer];
+  // the pointers never reach 3, which reads entry 1 rather than an undefined value
+  assign req_key = (read_pointer == 2'd2) ? entry_key[2] : entry_key[read_pointer[0]];
+  assign req_tag = (read_pointer == 2'd2) ? entry_tag[2] : entry_tag[read_pointer[0]];
   assign pop = req_valid & req_ready;
 
   always_ff @(posedge clk) begin
