@@ -40,16 +40,9 @@ proc hold_failures {margin} {
 extract $spef
 report_hold extracted
 
-set base_cells {}
-foreach inst [$block getInsts] {
-    dict set base_cells [$inst getName] 1
-}
-set added 0
-for {set round 1} {$round <= 2 && [hold_failures $margin]} {incr round} {
-    remove_fillers
-    global_route -start_incremental
-    repair_timing -hold -hold_margin $margin {*}$::env(HOLD_REPAIR_ARGS)
-
+# new cells are placed around the locked base cells, and every net on them is routed again
+proc place_and_route_new {label} {
+    global base_cells block added spef
     # only the new buffers move
     set frozen {}
     foreach inst [$block getInsts] {
@@ -82,7 +75,7 @@ for {set round 1} {$round <= 2 && [hold_failures $margin]} {incr round} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts "hold repair round $round: [dict size $rerouted] nets to route, $added buffers in all"
+    puts "hold repair $label: [dict size $rerouted] nets to route, $added buffers in all"
     global_route -end_incremental
     filler_placement $::env(FILL_CELLS)
     check_placement
@@ -91,6 +84,29 @@ for {set round 1} {$round <= 2 && [hold_failures $margin]} {incr round} {
         -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
     global_connect
     extract $spef
+}
+
+set base_cells {}
+foreach inst [$block getInsts] {
+    dict set base_cells [$inst getName] 1
+}
+set added 0
+
+# slew misses on long nets that the extracted parasitics show and the routing estimate did not, mended before the
+# hold rounds by the same kind of incremental round
+if {[info exists ::env(SLEW_REPAIR)] && $::env(SLEW_REPAIR)} {
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    place_and_route_new slew
+    report_check_types -max_slew -violators
+}
+for {set round 1} {$round <= 2 && [hold_failures $margin]} {incr round} {
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $margin {*}$::env(HOLD_REPAIR_ARGS)
+
+    place_and_route_new "round $round"
     report_hold "round $round"
 }
 

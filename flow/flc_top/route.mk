@@ -25,6 +25,9 @@ export SKIP_REPORT_METRICS = 1
 # apart on one layout, which left a key input at +0.4 ps in sign-off against +4.1 ps here, so ports keep 10 ps.
 export HOLD_REPAIR_SETUP = $(FLC_TOP_FLOW)/global_route.tcl $(FLC_TOP_FLOW)/route_constraints.tcl
 export HOLD_REPAIR_MARGIN = 10
+# long single-sink nets along the band met the slew limit on the routing estimate and missed it by up to 133 ps once
+# extracted, so the top's routed repair mends slew first
+export SLEW_REPAIR = 1
 export SETUP_SWAP_MARGIN = 25
 # SLVT cells go back to RVT where their paths keep 100 ps, beside the change margin's ends: at 50 ps the restore
 # left the slice gates' enables behind the flush controller 56 ps, and the metal-only change took 61 ps there
