@@ -65,19 +65,19 @@ reason = "levels of the four-phase FLUSH and SNAPSHOT handshakes and CORE_READY,
 # (eco_registers.map beside the changed database) names the RTL register that each holds, and so do the reasons below
 [[crossing]]
 scheme = "synchroniser"
-from = ["spare_ring_node_SDFHx1_3", "spare_flush_SDFHx1_2"]
-reason = "levels of the four-phase EPOCH handshake (spare_ring_node_SDFHx1_3 holds u_ring_node.epoch_request, spare_flush_SDFHx1_2 u_flush_control.epoch_ack), each into a two-stage synchronizer of the receiving clock on spare flops (u_flush_control.u_epoch_sync, u_ring_node.u_epoch_sync)"
+from = ["spare_ring_node_SDFHx1_7", "spare_flush_SDFHx1_1"]
+reason = "levels of the four-phase EPOCH handshake (spare_ring_node_SDFHx1_7 holds u_ring_node.epoch_request, spare_flush_SDFHx1_1 u_flush_control.epoch_ack), each into a two-stage synchronizer of the receiving clock on spare flops (u_flush_control.u_epoch_sync, u_ring_node.u_epoch_sync)"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["spare_flush_SDFHx1_3", "spare_flush_SDFHx1_18", "spare_flush_SDFHx1_12"]
-reason = "the core's epoch and its change level (spare_flush_SDFHx1_3 and spare_flush_SDFHx1_18 hold u_flush_control.epoch[0] and [1], spare_flush_SDFHx1_12 u_flush_control.epoch_changing), each bit into a two-stage synchronizer of ring_clk on spare flops that the ring reset leaves running; the mirror takes them only when two samples in a row agree"
+from = ["spare_flush_SDFHx1_12", "spare_flush_SDFHx1_4", "spare_flush_SDFHx1_2"]
+reason = "the core's epoch and its change level (spare_flush_SDFHx1_12 and spare_flush_SDFHx1_4 hold u_flush_control.epoch[0] and [1], spare_flush_SDFHx1_2 u_flush_control.epoch_changing), each bit into a two-stage synchronizer of ring_clk on spare flops that the ring reset leaves running; the mirror takes them only when two samples in a row agree"
 
 [[crossing]]
 scheme = "qualified"
-from = ["spare_ring_node_SDFHx1_6", "spare_ring_node_SDFHx1_20"]
-to = ["spare_flush_SDFHx1_1", "spare_flush_SDFHx1_10"]
-reason = "EPOCH value (spare_ring_node_SDFHx1_6 and spare_ring_node_SDFHx1_20 hold u_ring_node.epoch_value[0] and [1], spare_flush_SDFHx1_1 and spare_flush_SDFHx1_10 u_flush_control.requested_epoch[0] and [1]), written only while EPOCH_BUSY is 0 and held through a ring reset until the next write; the core loads it only in RUN with the synchronized request high and its acknowledge low"
+from = ["spare_ring_node_SDFHx1_13", "spare_ring_node_SDFHx1_15"]
+to = ["spare_flush_SDFHx1_0", "spare_flush_SDFHx1_13"]
+reason = "EPOCH value (spare_ring_node_SDFHx1_13 and spare_ring_node_SDFHx1_15 hold u_ring_node.epoch_value[0] and [1], spare_flush_SDFHx1_0 and spare_flush_SDFHx1_13 u_flush_control.requested_epoch[0] and [1]), written only while EPOCH_BUSY is 0 and held through a ring reset until the next write; the core loads it only in RUN with the synchronized request high and its acknowledge low"
 
 [[crossing]]
 scheme = "reset"
