@@ -100,13 +100,14 @@ The clock domain of a flop is found by tracing its clock pin back through buffer
 Chains         Clock         Flops                   Ports
 =============  ============  ======================  ==============================================
 0 to 55        ``clk``       inside the slices       the slice pins ``scan_in`` and ``scan_out``
-56 to 70       ``clk``       9,600 (640 each)        ``scan_in[70:56]``, ``scan_out[70:56]``
-71             ``ring_clk``  135                     ``scan_in[71]``, ``scan_out[71]``
+56 to 70       ``clk``       9,626 (640, 666 on 67)  ``scan_in[70:56]``, ``scan_out[70:56]``
+71             ``ring_clk``  161                     ``scan_in[71]``, ``scan_out[71]``
 =============  ============  ======================  ==============================================
 
 The slices' chains need only the top's wiring from the ports to the slice pins, which the RTL already holds.
 The top has 9,600 flops in the ``clk`` domain, of which 896 are the third entries and wider pointers of the eight dispatch queues.
 The 72 scan ports are fixed, so the ``ring_clk`` flops share one chain and the ``clk`` flops take fifteen, which gives 640 a chain, about 7% over 600, and the flow stops above 640.
+The spare flops join the chains after that check, so chain 67 takes the flush site's 26 and holds 666, and chain 71 takes the ring node site's 26 and holds 161.
 
 Pins
 ----

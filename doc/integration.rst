@@ -185,8 +185,10 @@ Every flop is on a chain apart from the first stages of the synchronizers and th
 Chains         Clock         Flops                        Length in the base revision
 =============  ============  ===========================  ===================================================
 0 to 55        ``clk``       slice ``s`` on 7s to 7s+6    592 on 7s to 7s+5, 586 on 7s+6
-56 to 70       ``clk``       the top's own logic          640
-71             ``ring_clk``  the ring node                135
+56 to 66       ``clk``       the top's own logic          640
+67             ``clk``       the top's own logic          666
+68 to 70       ``clk``       the top's own logic          640
+71             ``ring_clk``  the ring node                161, inverting
 =============  ============  ===========================  ===================================================
 
 Chains are shifted with ``scan_en`` at 1 and both clocks at the 10 ns shift period, and every clock gate in the block is open while ``scan_en`` is 1.
@@ -292,7 +294,7 @@ The Straps column counts the straps under the pads, summed over the bumps of the
 With these feeds the routed base revision drops 1.63% on ``VDD`` and 1.78% on ``VSS`` in the top (``runs/flc_top_signoff.rst``).
 A coarser bump pitch, or feeds that do not land on those straps, will break the 2% share.
 
-The block's full-load power at TT with the workload's activity is about 142 mW (203 mA at 0.7 V): 22.9 mW of the top's own cells, 2.9 mW of cells in each slice and 3 mW for each of the 32 SRAMs at a read every cycle.
+The block's full-load power at TT with the workload's activity is about 140 mW (200 mA at 0.7 V): 22.0 mW of the top's own cells, 2.8 mW of cells in each slice and 3 mW for each of the 32 SRAMs at a read every cycle.
 The sign-off power figures (27.3 mW a slice, 241.2 mW for the block) count each SRAM twice, at its Liberty power and again at the specification's 3 mW, so the IR figures that rest on them are conservative.
 The SRAM figures, and the IR figures built on them, rest on the macro's typical-only model and are estimates.
 

@@ -450,7 +450,7 @@ Top, own       71                ``ring_clk``
 =============  ================  ==================================  ==================
 
 At 600 a chain this allows 4,200 flops in a slice, 9,000 in the top's ``clk`` domain and 600 in its ``ring_clk`` domain.
-Synthesis gives 4,138 flops a slice (591 a chain), and 9,600 in the top's ``clk`` domain (640 a chain) and 135 in its ``ring_clk`` domain.
+Synthesis gives 4,138 flops a slice (591 a chain), and 9,600 in the top's ``clk`` domain (640 a chain) and 135 in its ``ring_clk`` domain, before the spare flops join the chains.
 
 Epoch change
 ------------
