@@ -184,7 +184,7 @@ Every flop is on a chain apart from the first stages of the synchronizers and th
 =============  ============  ===========================  ===================================================
 Chains         Clock         Flops                        Length in the base revision
 =============  ============  ===========================  ===================================================
-0 to 55        ``clk``       slice ``s`` on 7s to 7s+6    592 on 7s to 7s+5, 586 on 7s+6
+0 to 55        ``clk``       slice ``s`` on 7s to 7s+6    592, and 594 on 7s+5
 56 to 66       ``clk``       the top's own logic          640
 67             ``clk``       the top's own logic          666
 68 to 70       ``clk``       the top's own logic          640
@@ -291,11 +291,11 @@ VSS     8 by 8    50.77 to 400.77, 50 apart       43.51 to 393.51, 50 apart     
 
 The Straps column counts the straps under the pads, summed over the bumps of the rail, and each of them takes nine feed points.
 
-With these feeds the routed base revision drops 1.63% on ``VDD`` and 1.78% on ``VSS`` in the top (``runs/flc_top_signoff.rst``).
+With these feeds the routed base revision drops 1.56% on ``VDD`` and 1.70% on ``VSS`` in the top (``runs/dispatch_credits_ring_reset.rst``).
 A coarser bump pitch, or feeds that do not land on those straps, will break the 2% share.
 
 The block's full-load power at TT with the workload's activity is about 140 mW (200 mA at 0.7 V): 22.0 mW of the top's own cells, 2.8 mW of cells in each slice and 3 mW for each of the 32 SRAMs at a read every cycle.
-The sign-off power figures (27.3 mW a slice, 241.2 mW for the block) count each SRAM twice, at its Liberty power and again at the specification's 3 mW, so the IR figures that rest on them are conservative.
+The sign-off power figures (27.2 mW a slice and 22.0 mW for the top's own cells, 239.5 mW for the block) count each SRAM twice, at its Liberty power and again at the specification's 3 mW, so the IR figures that rest on them are conservative.
 The SRAM figures, and the IR figures built on them, rest on the macro's typical-only model and are estimates.
 
 ECO revision
@@ -314,7 +314,7 @@ Hit rule                          Key match on a valid entry          Key match 
 Change of ACL rules               ``CTRL.FLUSH`` (full sweep)         ``EPOCH`` write, or ``CTRL.FLUSH``
 Stash of each slice               Cleared by a sweep                  Also cleared when the epoch changes
 Slice input ``ctl_spare[1:0]``    Tied low                            The core's epoch
-Slice chain lengths               586 to 592                          589 to 592 (``runs/flc_slice_eco.rst``)
+Slice chain lengths               592, and 594 on chain 5             The same
 Views                             ``build/handoff/base``              ``build/handoff/eco``
 ================================  ==================================  ==================================================
 
@@ -324,4 +324,4 @@ The new flops of the ECO revision join existing chains, so its chain lengths are
 
 The two views folders hold the same files, the top's Liberty models included.
 Every file is written from the revision's own databases, so the SDC files of the two differ in their clock arrivals.
-``make eco-views-check`` runs the wrapper check on the ECO revision's models, and no run of it is recorded yet.
+``make eco-views-check`` runs the wrapper check on the ECO revision's models, and passed on the build of ``e769315``.
