@@ -66,8 +66,9 @@ All four rows are the flow's final reports of the changed top, SS.
 2    pin sites: one trunk from the register to every inverter,   -46.3 ps                   slew up to 593 ps at the far inverters
      a BUFx5 by slice 1's pins for slices 0 and 4
 3    pin sites: a chain of BUFx5 through every site              -92.5 ps                   slew met; six stages of 40 to 154 ps
-4    pin sites with BUFx10: a chain through the north slices'   +52.6 ps                   kept; changed top +18.5 ps at slice 4's
-     sites, each also feeding the south slice's inverter                                    flush register, base +31.4 ps
+4    pin sites with BUFx10: a chain through the north            +52.6 ps                   kept; changed top +18.5 ps at slice 4's
+     slices' sites, each also feeding the south slice's                                     flush register, base +31.4 ps
+     inverter
 ===  ==========================================================  =========================  ===========================================
 
 The launch is late by design: the epoch registers are spare flops at the flush controller, clocked at about 477 ps at SS, while the slices' clock pins see the clock at about 210 to 225 ps.
