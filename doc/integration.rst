@@ -291,7 +291,7 @@ VSS     8 by 8    50.77 to 400.77, 50 apart       43.51 to 393.51, 50 apart     
 
 The Straps column counts the straps under the pads, summed over the bumps of the rail, and each of them takes nine feed points.
 
-With these feeds the routed base revision drops 1.56% on ``VDD`` and 1.70% on ``VSS`` in the top (``runs/dispatch_credits_ring_reset.rst``).
+With these feeds the routed base revision drops 1.63% on ``VDD`` and 1.78% on ``VSS`` in the top (``runs/dispatch_credits_ring_reset.rst``).
 A coarser bump pitch, or feeds that do not land on those straps, will break the 2% share.
 
 The block's full-load power at TT with the workload's activity is about 140 mW (200 mA at 0.7 V): 22.0 mW of the top's own cells, 2.8 mW of cells in each slice and 3 mW for each of the 32 SRAMs at a read every cycle.

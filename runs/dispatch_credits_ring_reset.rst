@@ -114,6 +114,8 @@ Sign-off
 --------
 
 The build of ``e769315`` at 4 threads passed every proof of ``make signoff`` (``slice-eqcheck``, ``top-eqcheck``, ``eco-slice-synth-eqcheck``, ``eco-top-synth-eqcheck``, ``eco-top-eqcheck``, all EQUIVALENT) and its own checks, among them ``make sim`` and ``make eco-sim`` with the directed runs, the four-state and scan shift checks (72 chains at the top, chain 67 of 666 and chain 71 of 161 flops), idle power (7.8% of full load), the excluded-cell and spare-cost checks and ``eco-views-check``.
+``views-check`` and its SDC fault case failed at first on hand-off views that a stopped run had left half written, and passed once ``make handoff`` had written them again.
+Flat timing of both hierarchies passed (``make signoff-flat``), and ``runs/worst_paths_e769315.rst`` holds the worst paths.
 A first pass reused the slices' sign-off runs of the build of ``edb5a5d``, whose slice DEF, LEF and Liberty files are equal to this build's and whose GDS differs only in its dates, and both tops then failed ``levels`` alone:
 
 .. code-block:: text
@@ -122,15 +124,17 @@ A first pass reused the slices' sign-off runs of the build of ``edb5a5d``, whose
            fail flc_slice: no run of its own has judged this GDS; see 'signoff help levels'
    SIGNOFF FAIL flc_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
 
-Both slices and then both tops were run again on this build's files, with ``--record``; the figures of the two top runs agree, since the layouts are the same.
+Both slices and then both tops were run again on this build's files, with ``--record``, and all four gave SIGNOFF PASS (slices 28 and 29 checks, tops 29 and 30).
+The tops' timing figures of the two passes agree, since the layouts are the same; the first pass counted no slice power, because ``levels`` failed, so its IR drop read lower (1.56% and 1.70%).
 
 ==========================  ===============  ===============
 Sign-off, func mode         Base top         Changed top
 ==========================  ===============  ===============
 Setup at SS                 +39.6 ps         +35.4 ps
 Hold at FF                  +2.1 ps          +2.1 ps
+Flat, setup / hold          +41.9 / +2.5 ps  +40.8 / +3.2 ps
 Port skew at SS, ``clk``    15.0 ps          15.2 ps
-Static IR drop, VDD / VSS   1.56% / 1.70%    1.56% / 1.70%
+Static IR drop, VDD / VSS   1.63% / 1.78%    1.63% / 1.78%
 Mutants, all and control    29 of 30, 18/20  29 of 30, 18/20
-Top cells' power at TT      22.05 mW         22.06 mW
+Block power at TT           239.5 mW         239.6 mW
 ==========================  ===============  ===============

@@ -78,3 +78,20 @@ dev13_slice,flc_slice,signoff,94.2,0.0,3.7,,0,2928.6,17847,release 1.3 developme
 dev13_slice_eco,flc_slice_eco,signoff,64.0,0.0,3.8,,0,2928.6,17847,release 1.3 development build; whole --record run; SIGNOFF PASS; 52 of 208 spares used
 dev13_top,flc_top,signoff,52.8,0.0,5.2,,0,7535.7,50520,release 1.3 development build; whole --record run; SIGNOFF PASS; 897 hold buffers; SLVT 3.3%
 dev13_top_eco,flc_top_eco,signoff,52.8,0.0,4.9,,0,7535.7,50520,release 1.3 development build; whole --record run; SIGNOFF FAIL on crossings alone (old spare names); --only crossings passes at 833de9a
+top_dispatch3_base,flc_top,final,41.0,0.0,10.1,,,,,three-entry dispatch queues and fifteen clk chains; flow's final report (SS setup, FF hold)
+eco_top_epoch_old_sites,flc_top_eco,final,6.7,0.0,10.1,,,,,epoch inverters at the slice sites by the flush registers; slew 319.6 ps at slice 2's ctl_spare[0] against 312.3
+top_pin_sites_bufx5_base,flc_top,final,27.2,0.0,10.1,,,,,base with pin sites of INVx2 and BUFx5; flow's final report
+eco_top_epoch_pin_trunk,flc_top_eco,final,-46.3,-139.5,10.1,,,,,pin sites (INVx2 and BUFx5); one trunk to every inverter; slew up to 593 ps
+eco_top_epoch_pin_chain5,flc_top_eco,final,-92.5,-387.7,10.1,,,,,pin sites; chain of BUFx5 through every site; six stages to slice 4
+top_pin_sites_base,flc_top,final,31.4,0.0,10.2,,,,,base with pin sites of INVx2 and BUFx10; flow's final report
+eco_top_epoch_pin_chain10,flc_top_eco,final,18.5,0.0,10.1,,,,,chain of BUFx10 through the north slices' pin sites; ctl_spare +52.6 ps; worst at slice 4's flush register
+top_read_mux_base,flc_top,final,32.8,0.0,10.1,,,,,dispatch queue read defined at every pointer value; nine max slew misses up to 133 ps in the flow's final report
+eco_top_read_mux,flc_top_eco,final,33.3,0.0,9.2,,,,,metal-only change on top_read_mux_base; the base's slew misses
+top_slew_round_base,flc_top,final,28.5,0.0,10.1,,,,,slew repair on the extracted parasitics before the hold rounds; 68 slew and 329 hold buffers; no slew miss
+eco_top_slew_round,flc_top_eco,final,25.3,0.0,10.1,,,,,metal-only change on top_slew_round_base; worst into the slices' req_key pins; ctl_spare +35.7 ps
+e769315_top_first,flc_top,signoff,39.6,0.0,2.1,,0,8036.9,53686,build of e769315; whole --record run beside the slices' runs of edb5a5d's build; FAIL on levels alone (slice GDS dates differ)
+e769315_top_eco_first,flc_top_eco,signoff,35.4,0.0,2.1,,0,8036.9,53686,build of e769315; whole --record run; FAIL on levels alone, as the base
+e769315_slice,flc_slice,signoff,94.2,0.0,3.7,,0,2928.6,17847,build of e769315; whole --record run; SIGNOFF PASS; port skew 13.9 ps; slice layout equal to the release 1.3 development build's
+e769315_slice_eco,flc_slice_eco,signoff,64.0,0.0,3.8,,0,2928.6,17847,build of e769315; whole --record run; SIGNOFF PASS; 52 of 208 spares used
+e769315_top,flc_top,signoff,39.6,0.0,2.1,,0,8036.9,53686,build of e769315; whole --record run after the slices' own runs; SIGNOFF PASS (29 checks); IR 1.63/1.78%; 896 hold buffers
+e769315_top_eco,flc_top_eco,signoff,35.4,0.0,2.1,,0,8036.9,53686,build of e769315; whole --record run; SIGNOFF PASS (30 checks); 202 of 408 spares used
