@@ -190,8 +190,8 @@ The sign-off command runs the same testbench on its own, without them.
 Directed runs
 -------------
 
-``tb/flc_tb_directed.sv`` is a second testbench around the same top, with the same engine model and ring driver, for two rules whose breach the twelve runs did not show.
-``make sim`` and ``make eco-sim`` run it after the twelve runs, with the bound checks, and the sign-off command does not run it.
+``tb/flc_tb_directed.sv`` is a second testbench around the same top, with the same engine model and ring driver, for three rules whose breach the twelve runs did not show.
+``make sim`` and ``make eco-sim`` run it after the twelve runs, with the bound checks, ``make ci`` runs it on the base revision, and the sign-off command does not run it.
 
 .. list-table::
    :header-rows: 1
@@ -203,6 +203,13 @@ Directed runs
      - Warms 128 flows, 16 per slice, then holds ``key_valid`` at 2'b11 with ``res_ready`` high for 400 transfers whose lanes both go to slice 3, and for 400 more in which one transfer in eight has both lanes in one slice and the next sends lane 0 to that slice. Every result must be a hit with its flow's class, in order. Intake may lose one cycle for each transfer with both lanes in one slice, so the first to the last transfer may take at most 800 and 450 cycles (``FIGURE same_slice_pair_cycles``, ``mixed_pair_cycles``)
    * - ``ring_first_flit``
      - Caches 16 flows, leaves the core idle for 3,000 cycles and holds ``ring_rst_n`` for its minimum length. A ``FLUSH`` write in the third ``ring_clk`` cycle after the release must be taken, ``STATUS`` in the next flit must read 0x5, the flows must miss afterwards and ``FLUSHES`` must grow by exactly one. After two more ring resets, ``STATUS`` read in the first flit must read 0x4 and ``LOOKUPS`` the bench's own count
+   * - ``fill_order``
+     - Sends eight new flows one at a time after the reset, which take the eight entries of the pending-miss table, and has the engine answer them in the reverse order of their requests, 300 cycles apart, so that each insert finishes long before the next answer (an insert of eight moves takes well under 64 cycles). It checks that the answers crossed the port in that order at least 64 cycles apart. Eight more new flows follow, each sent once the last is answered and inserted; with no entry free, each must make its engine request on the tag of the oldest filled entry (``eng_req_tag``), which is the order of the first answers, and every result must carry its flow's class
+
+``make directed-fault`` runs ``fill_order`` on a copy of the RTL in which the pending-miss table's condition for two entries filled in the same cycle is inverted (``tests/cases/pmt_fill_order.patch``), so that filled entries rank by index, and passes only when the run's first error is the oldest-filled check.
+On that copy the first new flow with every entry filled takes tag 0 where entry 7 was filled first.
+The same fault on the ECO revision's sources, run by hand, fails the same check.
+The twelve runs pass on that copy, since they never judge which entry a miss takes.
 
 Its ring driver sends foreign flits in a quarter of the ring cycles, so that the ports never stay quiet for 512 cycles.
 In a quiet spell the idle gate check below can judge the gate that opens for the first key at the same edge at which its own monitor sees that key, and then fails the run falsely, which a first version of this bench showed.
@@ -276,6 +283,7 @@ It reads ``CORE_READY`` as 0 only 6 or more ``ring_clk`` cycles into a core rese
 The lookup terms of a slice's ``ctl_busy`` (a request in its port register, a request transfer, a response in its queue) have no effect at the top's ports, so the sign-off runs cannot check them, and only the bound checks of ``make sim`` do.
 The top keeps the slice's clock gate open while it counts a lookup outstanding in the slice, and it reads ``ctl_busy`` only while intake is stopped and no lookup is in any slice, after a reset or a flush.
 The length of the flush controller's settle wait is not checked, because the specification gives none.
+No run fills two entries of the pending-miss table in the same cycle, so the rule that the lower tag is then the older is not checked; the inserts leave the table one at a time, and two finish in one cycle only when an earlier insert takes longer in its slice than a later one in another.
 
 ECO revision
 ------------

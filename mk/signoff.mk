@@ -12,7 +12,7 @@ SIGNOFF_PROOFS = slice-eqcheck top-eqcheck eco-slice-synth-eqcheck eco-top-synth
 
 # checks that need only the layouts and the slices' sign-off runs, and those that read the tops' runs
 SIGNOFF_OWN_CHECKS = top-bumps-check eco-top-bumps-check fourstate fourstate-fault scan-slice scan-top scan-fault \
-	idle-power idle-power-fault eco-idle-power sim eco-sim eco-check-fault bound-checks-fault eco-scan-slice eco-scan-top \
+	idle-power idle-power-fault eco-idle-power sim eco-sim eco-check-fault bound-checks-fault directed-fault eco-scan-slice eco-scan-top \
 	views-check views-check-fault views-check-sdc-fault eco-views-check cells-check cells-check-fault eco-changes spare-cost
 SIGNOFF_FLAT_CHECKS = flat-timing flat-timing-fault eco-flat-timing worst-paths
 

@@ -18,10 +18,10 @@ SIM_BENCH := tb/flc_tb_pkg.sv tb/flc_tb_engine.sv tb/flc_tb_ring.sv tb/flc_tb.sv
 .PHONY: sim sim-build
 
 # directed runs of a second bench, which reads the same files with flc_tb_directed in place of flc_tb
-SIM_DIRECTED_TESTS ?= same_slice ring_first_flit
+SIM_DIRECTED_TESTS ?= same_slice ring_first_flit fill_order
 SIM_DIRECTED_BENCH = $(patsubst %/flc_tb.sv,%/flc_tb_directed.sv,$(SIM_BENCH))
 
-SIM_BINARIES = $(SIM_DIR)/obj/flc_tb $(if $(SIM_DIRECTED_TESTS),$(SIM_DIR)/directed/flc_tb_directed)
+SIM_BINARIES = $(if $(SIM_TESTS),$(SIM_DIR)/obj/flc_tb) $(if $(SIM_DIRECTED_TESTS),$(SIM_DIR)/directed/flc_tb_directed)
 SIM_RUNS = $(addprefix $(SIM_DIR)/obj/flc_tb:,$(SIM_TESTS)) \
 	$(addprefix $(SIM_DIR)/directed/flc_tb_directed:,$(SIM_DIRECTED_TESTS))
 
@@ -61,5 +61,34 @@ sim: $(SIM_BINARIES)
 	    grep -m 3 '^ERROR' $$log; \
 	    status=1; \
 	  fi; \
+	done; \
+	exit $$status
+
+# the directed runs on copies of the RTL that carry one fault each
+# A case passes only when its run fails and its first error is the bench's check named by the pattern (dots for spaces).
+DIRECTED_FAULT = $(BUILD)/directed_fault
+
+# patch in tests/cases, run, pattern of the check's message
+DIRECTED_FAULT_CASES = \
+	pmt_fill_order:fill_order:every.entry.filled.took.tag
+
+.PHONY: directed-fault
+
+directed-fault:
+	@status=0; \
+	for fault in $(DIRECTED_FAULT_CASES); do \
+		name=$${fault%%:*}; rest=$${fault#*:}; test=$${rest%%:*}; pattern=$${rest#*:}; copy=$(DIRECTED_FAULT)/$$name; \
+		rm -rf $$copy && mkdir -p $$copy && cp -r rtl tb $$copy/ || exit 1; \
+		patch -s -d $$copy -p1 < tests/cases/$$name.patch || exit 1; \
+		if $(MAKE) --no-print-directory sim SIM_DIR=$$copy/sim SIM_TESTS= SIM_DIRECTED_TESTS=$$test \
+			SIM_RTL="$$(echo $$copy/rtl/*.sv)" SIM_MODELS="$$(echo $$copy/tb/models/*.sv)" \
+			SIM_BENCH="$(addprefix $$copy/,$(SIM_BENCH))" > $$copy/run.log 2>&1; then \
+			echo "FAIL $$name: the directed run $$test passed the faulty copy"; status=1; \
+		elif grep -m 1 '^ERROR' $$copy/sim/$$test.log | grep -q "$$pattern"; then \
+			echo "pass  $$name: $$(grep -m 1 '^ERROR' $$copy/sim/$$test.log)"; \
+		else \
+			echo "FAIL $$name: the first error of $$test is not the expected check"; \
+			grep -m 3 -e '%Error' -e '^ERROR' $$copy/sim/$$test.log; tail -n 3 $$copy/run.log; status=1; \
+		fi; \
 	done; \
 	exit $$status

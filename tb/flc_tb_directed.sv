@@ -6,6 +6,9 @@ module flc_tb_directed;
   localparam int SAME_SLICE = 3;
   localparam int TRANSFERS = 400;
   localparam int GROUP = 8;
+  localparam int FILL_DELAY = 2600;
+  localparam int FILL_GAP = 300;
+  localparam int INSERT_CYCLES = 64;
   localparam logic [31:0] STATUS_FLUSH_BUSY = 32'h1;
   localparam logic [31:0] STATUS_CORE_READY = 32'h4;
 
@@ -167,6 +170,12 @@ module flc_tb_directed;
   int results_judged;
   int results_wrong;
 
+  // engine requests and answers as they cross the ports, in order
+  int request_id [$];
+  logic [2:0] request_tag [$];
+  logic [2:0] answer_tag [$];
+  longint answer_cycle [$];
+
   task automatic init();
     errors = 0;
     cycle = 0;
@@ -189,6 +198,10 @@ module flc_tb_directed;
     want_generation = 0;
     results_judged = 0;
     results_wrong = 0;
+    request_id.delete();
+    request_tag.delete();
+    answer_tag.delete();
+    answer_cycle.delete();
     wide_keys = 1;
     clk = 0;
     ring_clk = 0;
@@ -295,6 +308,14 @@ module flc_tb_directed;
     if (judged && rst_n) begin
       take_results();
       drive_keys();
+      if (eng_req_valid === 1'b1 && eng_req_ready === 1'b1) begin
+        request_id.push_back(id_of_key(eng_req_key));
+        request_tag.push_back(eng_req_tag);
+      end
+      if (eng_rsp_valid === 1'b1 && eng_rsp_ready === 1'b1) begin
+        answer_tag.push_back(eng_rsp_tag);
+        answer_cycle.push_back(cycle);
+      end
     end
     if (errors > 20) begin
       $display("stopped after %0d errors", errors);
@@ -612,6 +633,89 @@ module flc_tb_directed;
     end
   endtask
 
+  // sends one new flow with the engine's answer delay set for it, and returns the tag of the engine request it makes
+  task automatic request_one(input int id, input int delay, output logic [2:0] tag);
+    int start_count;
+    int waited;
+    start_count = request_id.size();
+    engine.fixed_delay = delay;
+    send(id);
+    waited = 0;
+    while (request_id.size() == start_count && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    tag = 'x;
+    if (request_id.size() == start_count) begin
+      fail($sformatf("no engine request within 500 cycles of new flow %0d", id));
+    end else if (request_id.size() != start_count + 1 || request_id[start_count] != id) begin
+      fail($sformatf("new flow %0d made %0d engine requests, the first for flow %0d", id, request_id.size() - start_count,
+                     request_id[start_count]));
+    end else begin
+      tag = request_tag[start_count];
+    end
+  endtask
+
+  // A miss with no free entry takes the oldest filled one. Eight new flows take the eight entries,
+  // and the engine answers them in the reverse order of their requests, 300 cycles apart, so that
+  // each insert finishes long before the next answer arrives (an insert of eight moves takes well
+  // under 64 cycles). Eight more new flows, each answered and inserted before the next is sent,
+  // must then take the entries in the order in which they were filled.
+  task automatic test_fill_order();
+    logic [2:0] tags [8];
+    logic [2:0] filled_order [8];
+    logic [2:0] tag;
+    int answers;
+
+    // every entry requested, the answers in reverse order
+    judge_from(0, engine.generation);
+    for (int n = 0; n < 8; n++) begin
+      request_one(flow_of(n, 0), FILL_DELAY - n * FILL_GAP, tags[n]);
+    end
+    for (int n = 0; n < 8; n++) begin
+      for (int m = 0; m < n; m++) begin
+        if (tags[m] === tags[n]) begin
+          fail($sformatf("new flows %0d and %0d were both requested on tag %0d with no entry filled", m, n, tags[n]));
+        end
+      end
+    end
+    settle();
+    expect_judged(8, "first lookups of eight new flows");
+    $display("tags of the first eight requests: %p", tags);
+
+    // the answers came back one by one in the planned order, far enough apart
+    answers = answer_tag.size();
+    if (answers != 8) begin
+      fail($sformatf("%0d engine answers to eight requests", answers));
+    end
+    for (int n = 0; n < 8 && n < answers; n++) begin
+      filled_order[n] = answer_tag[n];
+      if (answer_tag[n] !== tags[7 - n]) begin
+        fail($sformatf("engine answer %0d on tag %0d, the plan answers tag %0d there", n, answer_tag[n], tags[7 - n]));
+      end
+      if (n > 0 && answer_cycle[n] - answer_cycle[n - 1] < INSERT_CYCLES) begin
+        fail($sformatf("engine answers %0d and %0d only %0d cycles apart", n - 1, n,
+                       answer_cycle[n] - answer_cycle[n - 1]));
+      end
+    end
+    $display("entries in the order of their fill: %p", filled_order);
+
+    // no entry is free now, so each new flow takes the oldest filled entry and becomes the newest
+    engine.fixed_delay = 0;
+    for (int r = 0; r < 8; r++) begin
+      judge_from(0, engine.generation);
+      request_one(flow_of(r, 1), 16, tag);
+      $display("new flow %0d with every entry filled took tag %0d, the oldest filled entry is %0d", flow_of(r, 1), tag,
+               filled_order[r]);
+      if (tag !== filled_order[r]) begin
+        fail($sformatf("new flow %0d with every entry filled took tag %0d, the oldest filled entry is %0d",
+                       flow_of(r, 1), tag, filled_order[r]));
+      end
+      settle();
+      expect_judged(1, $sformatf("lookup of new flow %0d", flow_of(r, 1)));
+    end
+  endtask
+
   initial begin
     init();
     seed = 1;
@@ -657,6 +761,7 @@ module flc_tb_directed;
     case (test_name)
       "same_slice": test_same_slice();
       "ring_first_flit": test_ring_first_flit();
+      "fill_order": test_fill_order();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     wait_results();
